@@ -1,0 +1,141 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and coverage
+.. ============================================================================
+
+===========================
+Ditsor-SPG design review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each fault that could be shown is listed in
+the following table with its failing case, its severity, the fix taken into
+the specification and the test or run that covers it. Findings R1 to R12 come
+from the first review and S1 to S4 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``acc <= acc + step`` with a per-sample step. At 20.625 Gb/s the next
+       cycle starts 0.573 UI later, so 31 of its 32 samples repeat.
+     - high
+     - ``A(m+1) = A(m) + 32 T(m)`` (specification 2.3).
+     - bench runs ``workload`` and ``prbs``: every DAC code against the model
+       over many words at both rates
+   * - R2
+     - 2,250 um2 for 26,000 cells left 0.04 um2 a logic cell once the scan
+       flops were counted.
+     - high
+     - Lane sized from its flop count plus 0.07 um2 a logic cell, then
+       recomputed from the first synthesis (integration notes 2).
+     - first synthesis cell and flop counts; ``scripts/check_floorplan.tcl``
+   * - R3
+     - Gate enable from the falling-edge core rank at leaf depth against a gate
+       at the root: about -330 ps at the 40 ps end of the window.
+     - high
+     - Enable from a lane_clk register on the ungated branch (specification
+       5.3).
+     - gating-check slack in the sign-off run; bench run ``gating``
+   * - R4
+     - A core reset cleared the lane enable, so the gate closed before the
+       synchronous reset reached the lane flops.
+     - high
+     - Gate held open during the lane reset and until the DAC register holds
+       the idle code.
+     - bench run ``resets`` (idle code after a core reset in mid-traffic);
+       four-state reset simulation
+   * - R5
+     - Toggle handshake: an odd number of accesses left both toggles at 1, so
+       a core reset replayed the last access and an APB reset invented one.
+     - high
+     - Four-phase level handshake, core acts only after seeing the request
+       low, APB side drops its request on its reset and on PSLVERR, held
+       address and data outside the APB reset (specification 6.3).
+     - bench run ``resets``: each reset alone with odd and even access counts,
+       and an access in the first cycle after each reset
+   * - R6
+     - Rank 200 ps after the lane sinks left 31 to 35 ps before wire on the
+       rank-to-lane paths, not 70 ps.
+     - medium
+     - core_clk at the rank 100 +/- 60 ps after lane_clk at its registers,
+       rank beside the capture registers (specification 8.1).
+     - crossing slack at both window ends at SS, TT and FF (routed lane)
+   * - R7
+     - One SSC offset for all lanes gave -4,028 ppm to a PAM3 lane scaled for
+       NRZ.
+     - medium
+     - SSC broadcast as a fraction, each lane scales it by its own rate.
+     - bench run ``ssc``: two lanes at different rates, peak deviation
+       5,000 ppm
+   * - R8
+     - Five taps need six symbols, while the bit-slip was fixed at five.
+     - medium
+     - Bit-slip selects ``FIR_TAPS`` + 1 symbols.
+     - bench at the chosen tap count; synthesis at it
+   * - R9
+     - The named strips gave about 39% top utilization, not 53%.
+     - medium
+     - Top rows sized to the top's cell area at 53%, SRAM-wide columns with
+       rows at their north ends.
+     - ``scripts/check_floorplan.tcl`` in CI
+   * - R10
+     - Lane outputs from the falling-edge rank to the spine, about 220 um,
+       had about -90 ps at SS.
+     - medium
+     - Rising-edge collect registers beside each lane, then full-cycle paths.
+     - placed and routed timing of the top
+   * - R11
+     - With the test enable held at 1 in the flow's SDC, shift hold on the
+       lane_clk chains was never repaired.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free.
+     - shift-mode hold in the sign-off run; hold-buffer share
+   * - R12
+     - Arm and an early trigger started the memory lanes late or with an
+       empty window.
+     - medium
+     - Lanes report ready, the sequencer accepts a trigger only when all
+       armed lanes are ready, an early trigger is flagged.
+     - bench run ``trigger``: a trigger one cycle before and after ready,
+       equal latency in all lanes
+   * - S1
+     - Sign-off's shift SDC set ``scan_en`` = 1 on the port, which holds the
+       clock gate's test enable at 1, so scan_clk stopped at the lane gate and
+       most lane flops had no shift check.
+     - high
+     - The shift SDC applies the case value to the flops' scan-enable pins
+       and leaves the gate's test enable free, and a check fails when a scan
+       flop has no scan_clk.
+     - ``constraints/spg_lane_shift.sdc`` and its scan-clock check
+   * - S2
+     - A core reset of a few core cycles inside one APB cycle cleared the
+       acknowledge, the APB side never saw the reset, and both sides waited.
+     - high
+     - The core answers a request that is high when it leaves reset with an
+       error acknowledge, so the access ends with PSLVERR.
+     - bench run ``resets``: a short core reset during a pending access
+   * - S3
+     - An SJ offset added to the step is integrated by the accumulator, so a
+       0.1 UI sine at 1 MHz moved edges by 573 UI.
+     - high
+     - Table points are displacements. The engine broadcasts the per-sample
+       change, exact in units of 2^-24 UI, so a period sums to zero
+       (specification 4.2).
+     - model check of a full table period; bench run ``workload`` with SJ on
+   * - S4
+     - Insertion delays of 350 and 595 ps left no room for the marker and DAC
+       output budgets.
+     - medium
+     - Tree targets derived from the output budgets: lane_clk about 290 ps,
+       marker and status registers at most 300 ps, rank about 390 ps
+       (specification 8.1).
+     - port timing after the clock tree (not built yet)

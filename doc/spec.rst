@@ -1,0 +1,435 @@
+.. ============================================================================
+.. spec.rst : Ditsor-SPG specification
+.. ============================================================================
+
+==========================
+Ditsor-SPG specification
+==========================
+
+1. Design
+=========
+
+Ditsor-SPG is the eight-lane stressed-pattern generator of a USB4
+receiver-tolerance tester. Each lane delivers 32 six-bit DAC codes per
+1.125 GHz core cycle (36 GS/s). That is enough for NRZ at 20.625 Gb/s or PAM3
+at 25.6 GBd, with spread-spectrum clocking (SSC), sinusoidal jitter (SJ) and
+4-tap pre-emphasis applied in the digital domain. The four two-lane ports of
+the tester's pattern ASIC are driven by one such block.
+
+The block is built in ASAP7 and hardened in two levels. ``spg_lane`` is
+hardened once and placed eight times as ``u_lane0`` to ``u_lane7`` in
+DAC-slice order. ``spg_top`` holds the APB4 port, the shared modulation
+engines, the trigger sequencer, the eight pattern-memory controllers, the nine
+SRAMs and the eight lane instances. No lane logic depends on its index, and
+the top instantiates ``spg_lane`` with no parameter override.
+
+The ports, registers and the outcome of colliding requests are given in the
+interface description. This document gives the function, clocking, floorplan
+and the sizes and margins derived from them.
+
+2. Lane function
+================
+
+2.1 Overview
+------------
+
+A lane turns a symbol stream into DAC words. The units, in data-flow order,
+are listed in the following table.
+
+======================  ==================  ======================================================
+Unit                    Module              Function
+======================  ==================  ======================================================
+Interface               ``spg_lane_if``     core_clk interface rank, crossing, lane registers
+Pattern generator       ``spg_pattern_gen`` PRBS, compliance or memory symbols into a 64-symbol window
+Phase generator         ``spg_phase_gen``   step, accumulator, per-sample index and fraction
+Bit-slip shifter        ``spg_bit_slip``    per sample, ``FIR_TAPS`` + 1 symbols from the window
+FIR                     ``spg_fir``         per sample, y(n) and y(n+1)
+Interpolator            ``spg_interp``      DAC code from y(n), y(n+1) and the fraction
+DAC register            ``spg_lane``        192-bit output register
+======================  ==================  ======================================================
+
+The behaviour below is exact. The reference model (``model/spg_model.py``)
+implements it, and the RTL must give the same DAC codes bit for bit.
+
+2.2 Symbols
+-----------
+
+A symbol is a level s in {-1, 0, +1}. In NRZ format only -1 and +1 occur. The
+symbol stream of a run is S[0], S[1], S[2] and so on, produced by the source
+that the lane's ``CTRL`` register selects (section 3). S[0] is the first
+symbol after the lane is armed.
+
+2.3 Sample positions
+--------------------
+
+Positions are unsigned integers in units of 2^-24 UI. The lane's programmed
+rate R is ``RATE[23:0]``, the advance per sample in UI (R = round(baud rate /
+36 GS/s x 2^24)). Words of a run are numbered m = 0, 1, 2 and so on, and word
+m carries samples i = 0 to 31.
+
+For each word, the step is
+
+    T(m) = clamp(R - C(m) + J(m), 0, 12582912)
+
+where C(m) = floor(R x d(m) / 2^24) when ``CTRL.ssc_en`` is set (else 0), and
+J(m) is the signed SJ delta j(m) when ``CTRL.sj_en`` is set (else 0). d(m) and
+j(m) are the values that the top's SSC and SJ engines give for word m
+(section 4). The upper bound 12582912 is 0.75 UI.
+
+The position of sample i of word m is
+
+    p(m, i) = A(m) + i x T(m)
+
+with A(0) = 3 x 2^24 + ``PHASE[23:0]`` and A(m+1) = A(m) + 32 x T(m). The
+accumulator update is a single cycle. The sample's symbol index is
+n = floor(p / 2^24) and its fraction is f = floor(p / 2^20) mod 16, in
+1/16 UI. Note that A(0) starts at 3 UI, so the FIR never reaches before S[0].
+
+2.4 FIR
+-------
+
+The FIR has ``FIR_TAPS`` taps (default 4, accepted 3 to 5): one pre-cursor, the
+main cursor, and ``FIR_TAPS`` - 2 post-cursors. Coefficients are 6-bit two's
+complement numbers from ``TAPS0`` and ``TAPS1``.
+
+    y(n) = c_pre x S[n+1] + c_main x S[n] + c_post1 x S[n-1] + c_post2 x S[n-2] + c_post3 x S[n-3]
+
+Terms beyond ``FIR_TAPS`` are left out (c_post2 at 3 taps, c_post3 at 3 and 4
+taps). A sample needs S[n - FIR_TAPS + 2] to S[n+2], which is ``FIR_TAPS`` + 1
+symbols.
+
+2.5 Interpolation and DAC code
+------------------------------
+
+For each sample
+
+    v    = 16 x y(n) + f x (y(n+1) - y(n))
+    code = clamp(OFFSET + floor(v / 16), 0, 63)
+
+where OFFSET is ``LEVEL[5:0]``. floor rounds toward minus infinity. Sample i
+of a word is ``dac_code[6i+5:6i]``, so sample 0 is in bits 5:0.
+
+While a lane is not running, every sample of its DAC word is the idle code
+``LEVEL[13:8]`` (reset value 32).
+
+2.6 Window
+----------
+
+The generator delivers 32 symbols a cycle into a 64-symbol window and stalls
+when the window is full. At most 0.75 UI a sample, a word consumes at most
+24 symbols, and a word needs at most 30 window symbols around its first
+sample, so a window that is refilled whenever 32 slots are free never runs
+dry while its source keeps up. A memory source that falls behind sets the
+sticky underflow flag; the DAC codes of that word are then not specified.
+
+3. Pattern sources
+==================
+
+3.1 PRBS
+--------
+
+``CTRL.order`` selects one of the polynomials in the following table.
+
+=====  ========  ==============
+order  Pattern   Polynomial
+=====  ========  ==============
+0      PRBS7     x^7 + x^6 + 1
+1      PRBS9     x^9 + x^5 + 1
+2      PRBS11    x^11 + x^9 + 1
+3      PRBS15    x^15 + x^14 + 1
+4      PRBS23    x^23 + x^18 + 1
+5-7    PRBS31    x^31 + x^28 + 1
+=====  ========  ==============
+
+For a polynomial x^N + x^M + 1 the bit sequence b[k] starts with
+b[k] = ``SEED[k]`` for k = 0 to N-1, and continues with
+b[k] = b[k-N] xor b[k-M]. If ``SEED[N-1:0]`` is zero, all ones are used
+instead.
+
+In NRZ, S[k] = +1 when b[k] is 1, else -1. In PAM3, S[k] is formed from the
+pair (b[2k], b[2k+1]): 00 gives -1, 11 gives +1, and 01 or 10 gives 0.
+
+3.2 Compliance patterns
+-----------------------
+
+``CTRL.cpat`` selects one of the patterns in the following table. They are the
+same in both formats, except the user pattern.
+
+====  =============  ========================================================
+cpat  Pattern        S[k]
+====  =============  ========================================================
+0     clock          -1 for even k, +1 for odd k
+1     square         +1 when k mod 32 < 16, else -1
+2     user           NRZ: +1 when USER[k mod 32] is 1, else -1. PAM3: code
+                     USER[2j+1:2j] with j = k mod 16
+3     level sweep    -1, 0, +1, 0, repeated
+====  =============  ========================================================
+
+A PAM3 code maps 0 to -1, 1 to 0, 2 to +1 and 3 to 0.
+
+3.3 Pattern memory
+------------------
+
+Each lane has a 256 x 64 pattern memory in the top. A run plays words 0 to
+``PM_LEN[7:0]`` and repeats. In NRZ a word holds 64 symbols, with S[64w + j]
+= +1 when bit j is 1. In PAM3 a word holds 32 codes, with S[32w + j] from
+bits 2j+1:2j. The memory controller reads ahead on credits from the lane's
+8-word prefetch buffer, so the lane reads at most 0.72 words a cycle and the
+memory is idle on the remaining cycles.
+
+4. Modulation
+=============
+
+4.1 Spread-spectrum profile
+---------------------------
+
+The SSC engine (``spg_ssc``) makes a down-spread triangle as a fraction of the
+rate. Its level L is an unsigned number in units of 2^-32 and starts at 0,
+rising, when a trigger is accepted. Each core cycle while running:
+
+- rising: if L + SLOPE >= PEAK x 256, then L = PEAK x 256 and it turns to
+  falling, else L = L + SLOPE;
+- falling: if L <= SLOPE, then L = 0 and it turns to rising, else
+  L = L - SLOPE.
+
+Here PEAK is ``SSC_PEAK[17:0]`` and SLOPE is ``SSC_SLOPE[19:0]``. The value
+for word m is d(m) = floor(L(m) / 256), with L(0) = 0. The profile repeats
+every 2 x PEAK x 256 / SLOPE cycles. The reset values, PEAK = 83886 (5,000 ppm)
+and SLOPE = 1203, give 35,702 cycles, or 31.51 kHz. 30 to 33 kHz needs SLOPE
+of 1,146 to 1,259 at that peak. The profile is broadcast as a fraction, and
+each lane scales it by its own rate, so lanes at different rates get the same
+deviation in ppm.
+
+4.2 Sinusoidal jitter
+---------------------
+
+The jitter table holds 512 signed 16-bit points w[0] to w[511], two a word of
+the 256 x 32 jitter memory. A point is a phase displacement in units of
+2^-12 UI (plus or minus 8 UI at most). The SJ engine (``spg_jitter``) steps a
+32-bit phase Q, starting at 0 when a trigger is accepted and advancing by
+``SJ_FREQ`` each cycle, and reads point w(m) = w[Q(m)[31:23]].
+
+It broadcasts the per-sample change in displacement,
+
+    j(m) = (w(m) - w(m-1)) x 128,   with w(-1) = w(0),
+
+in units of 2^-24 UI. Over a word the 32 samples then advance by exactly
+w(m) - w(m-1) table units, so the displacement of the output relative to an
+unmodulated run is (w(m) - w(0)) x 2^-12 UI and a full period of the table
+sums to zero. A sine of 0.1 UI peak moves edges by 0.1 UI, whatever the
+frequency. The SJ frequency is SJ_FREQ x 1.125 GHz / 2^32.
+
+5. Sequencing
+=============
+
+5.1 Arm, trigger and stop
+-------------------------
+
+A write to ``ARM`` arms the lanes of its mask that are enabled, and the
+sequencer enters the armed state. An armed lane restarts its source, fills its
+window and then reports ready. A memory lane waits for its prefetch round trip,
+so it takes longer than a PRBS lane.
+
+A trigger is the rising edge of the ``trig_in`` input that ``SEQ_CTRL.src``
+selects (while ``SEQ_CTRL.ext`` is set), or a write of ``CMD.trigger``. An
+external edge is seen at core_clk edge E when the input was sampled low at
+edge E-1 and high at edge E. It is accepted at edge E+1 when the sequencer is
+armed and ``stat_out[1]`` (all armed lanes ready) was high just after edge E.
+If the sequencer is armed but not ready, the trigger is not accepted and the
+early-trigger flag (``stat_out[3]``) is set. It stays set until the next arm.
+A trigger in the idle or running state is ignored.
+
+On acceptance the armed lanes start, the SSC and SJ engines restart from zero,
+``mark_out[0]`` pulses for one cycle and the sequencer runs until ``CMD.stop``
+or the next arm. Stop returns every lane to the idle code.
+
+5.2 Latency
+-----------
+
+From the core_clk edge E that samples an accepted external trigger, DAC word 0
+is launched by the lane_clk edge 16 cycles later, in every lane. That is
+within the 17-cycle budget, and equal in all lanes because every lane has the
+same pipeline and the crossing is timed. For any trigger, external or
+written, word 0 is launched 15 cycles after the edge that accepts it. The
+budget is in the following table.
+
+===============================================  ======
+Stage                                            Cycles
+===============================================  ======
+trigger input register, sequencer                2
+lane feed register                               1
+falling-edge interface rank, lane_clk capture    1
+step pipeline (SSC scaling, SJ, clamp)           3
+accumulator and sample positions                 2
+bit-slip                                         2
+FIR                                              2
+interpolation                                    2
+DAC register                                     1
+total                                            16
+===============================================  ======
+
+5.3 Lane enable and clock gating
+--------------------------------
+
+``CTRL.enable`` of a lane opens the clock gate at its lane_clk root. The gate
+enable is registered on the ungated branch, so it has a full cycle to the
+gate. Clearing ``enable`` stops a running lane: the DAC register loads the
+idle code, and the gate closes in the next cycle. The gate is held open while
+the lane is in reset and until the DAC register holds the idle code. A lane
+that is enabled again is idle, and must be armed before it runs.
+
+6. Clocks, resets and crossings
+===============================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=================  ========================  ===========  ======  ====================================
+Clock              Source                    Period       Mode    Domain
+=================  ========================  ===========  ======  ====================================
+core_clk           port, north edge centre   888.889 ps   func    top, lane interface rank, SRAMs
+lane_clk0-7        port, south edge          888.889 ps   func    lane datapath (``lane_clk`` in a lane)
+apb_clk            port, north edge          10 ns        func    APB slave
+scan_clk           every clock port          10 ns        shift   every flop
+=================  ========================  ===========  ======  ====================================
+
+Each lane_clk arrives 40 to 160 ps after core_clk at the pins and is timed as
+synchronous, with that source latency window. apb_clk is asynchronous to all
+other clocks and at most a quarter of core_clk's frequency.
+
+6.2 Resets
+----------
+
+Each domain has synchronous reset from a reset synchronizer of its own,
+because no ASAP7 scan flop has an asynchronous reset.
+
+- A core reset alone (``core_rst_n``) stops every lane. The lane domains are
+  reset from it through the interface rank, and their DAC outputs go to the
+  idle code 32. Registers return to their reset values. Memory contents are
+  kept. APB accesses that need the core end with PSLVERR until the reset has
+  ended.
+- An APB reset alone (``apb_presetn``) drops any pending access and leaves
+  pattern generation running.
+
+6.3 APB crossing
+----------------
+
+The APB domain holds only the bus interface and a four-phase level
+handshake. The APB side holds the address, data and strobes, which its reset
+does not clear, and raises the request. The core side synchronizes the
+request in two flops, performs the access and raises the acknowledge with the
+read data and error, which the APB side synchronizes in two flops. The APB
+side completes the access, drops the request, and waits for the acknowledge
+to fall before it starts the next request.
+
+After its reset the core acts on a request only once it has seen the request
+low. A request that is high when the core leaves reset is answered with an
+error acknowledge, so the access ends with PSLVERR and nothing is replayed.
+While the core is in reset, its synchronized reset state tells the APB side
+to end new accesses at once with PSLVERR. The APB side drops its request on
+its own reset.
+
+6.4 Core to lane crossing
+-------------------------
+
+A direct rising-edge crossing from core_clk to lane_clk would need the core
+sinks at least 210 ps later than the lane sinks at every corner for hold,
+because the offset window does not scale with corner while tree delays shrink
+by about 40% from SS to FF. Every transfer between two trees built apart
+therefore gets half a period of hold margin from a falling-edge register.
+
+- The interface rank (``spg_lane_if``) is clocked on the falling edge of
+  core_clk. It captures the top's rising-edge feed registers and launches into
+  lane_clk registers placed beside it.
+- Lane data for the top leaves from rising-edge lane_clk registers, is
+  captured on the rank's falling edge, and is captured again by rising-edge
+  collect registers in the top beside the lane.
+- SRAM address, control and write data launch from falling-edge registers in
+  ``spg_pattern_ctrl``, which covers the macro's 50 ps hold.
+- SRAM read data is captured in the lane by rising-edge core_clk registers, a
+  full cycle after the access, and then passes the falling-edge rank.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is 5:1, with the DAC row to the south and the sequencer to the
+north. From west to east the core holds L0, column 0/1, L1, channel, L2,
+column 2/3, L3, spine, L4, column 4/5, L5, channel, L6, column 6/7, L7.
+Lanes are not mirrored. Each column holds its pair's two pattern memories
+stacked upright, pins facing west, with rows at its north end for the pair's
+memory controllers and feed and collect registers. The spine holds the APB
+slave, registers, SSC and jitter engines, the jitter memory and the
+sequencer, under the core_clk, APB, trigger and marker pins. Two rows along
+the south edge hold the DAC port buffers. Plain channels are at most 10 um.
+
+The sizes are derived from the first synthesis in the integration notes,
+which record the cell counts, the lane core and the die.
+
+7.2 Lane
+--------
+
+Data flows north to south in a lane. The interface rank, generator and phase
+generator are in the north band, then the bit-slip, FIR and interpolator
+bands, and the DAC register along the south edge, with each sample slice above
+its six DAC pins. The lane routes on M1 to M5, with M5 supply pins, at a
+starting utilization of 52%.
+
+7.3 Top
+-------
+
+The top routes on M1 to M7 at a starting utilization of 53% (top cell area
+over top row area, which excludes lanes, SRAMs with their halos, and plain
+channels). Its grid has M5 straps over the SRAMs, whose supply bars are on
+M4, M6 straps across lanes and SRAMs, and M7 straps that are the block's
+supply pins.
+
+8. Budgets and margins
+======================
+
+8.1 Crossing timing
+-------------------
+
+Clock-to-Q of a scan flop is about 104 ps at SS. core_clk reaches a lane's
+interface rank 100 ps (plus or minus 60) after lane_clk reaches the lane's
+registers, each measured from its own pin, so the half-cycle paths have a
+centred tree. The clock-tree targets are derived from the output budgets:
+
+- A marker or status output has 888.9 - 400 - 27 = 462 ps from the core_clk
+  pin to the port. (t + 104) x 1.05 plus about 60 ps of buffer and wire must
+  fit, so the marker registers get a clock arrival of at most 300 ps.
+- A DAC output has 888.9 - 355 - 27 = 507 ps from the lane_clk pin. With
+  lane_clk at 290 ps, (290 + 104) x 1.05 = 414 ps leaves about 90 ps for the
+  lane and top buffers and wire.
+- The interface rank then sits at 390 ps of core_clk, 100 ps after the lane
+  registers, which keeps the skew limit.
+
+8.2 Hold buffers and Vt
+-----------------------
+
+Hold buffers and delay cells stay under 8% of standard-cell area at each
+level, and SLVT at or below 25% of cells. Shift-mode hold buffers count in the
+8%.
+
+8.3 Static IR drop
+------------------
+
+The 2% a rail is shared as 1% in the lane and 1% at the top, because the
+drops add. Each 256 x 64 memory is counted at 2.0 mW and the 256 x 32 at
+1.2 mW. These rest on typical-only SRAM models, so they are estimates.
+
+9. Scan
+=======
+
+Every flop is scanned, except the first stage of each synchronizer and the
+reset synchronizers, which are listed with their reason. Chains hold at most
+350 flops and never mix clock trees, so no lockup latch is needed.
+Falling-edge flops lead their chains. A lane has 16 chain ports and the top
+12 of its own, so the top has 140 ``scan_in`` and ``scan_out`` ports. In shift
+mode ``scan_clk`` is created on every clock port. Sign-off's shift mode holds
+the flops' scan-enable pins at 1 and leaves the clock gates' test enables
+free, so that scan_clk reaches every flop behind the lane clock gate.

@@ -1,0 +1,31 @@
+# ==============================================================================
+# spg_lane.toml : sign-off configuration of the lane partition
+# ==============================================================================
+
+include = "signoff/spg_lane.limits.toml"
+design  = "designs/spg_lane.json"
+
+[files]
+synth = "build/flow/spg_lane/results/asap7/spg_lane/base/1_synth.v"
+odb   = "build/flow/spg_lane/results/asap7/spg_lane/base/6_final.odb"
+gds   = "build/flow/spg_lane/results/asap7/spg_lane/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/spg_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spg_lane_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -1,0 +1,55 @@
+# ==============================================================================
+# spg_top.toml : sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/spg_top.limits.toml"
+design  = "designs/spg_top.json"
+
+[files]
+synth = "build/flow/spg_top/results/asap7/spg_top/base/1_synth.v"
+odb   = "build/flow/spg_top/results/asap7/spg_top/base/6_final.odb"
+gds   = "build/flow/spg_top/results/asap7/spg_top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/spg_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spg_top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "spg_lane"
+lef  = "build/flow/spg_lane/views/spg_lane.lef"
+gds  = "build/flow/spg_lane/results/asap7/spg_lane/base/6_final.gds"
+lib  = { slow = "build/flow/spg_lane/views/spg_lane_slow.lib", typical = "build/flow/spg_lane/views/spg_lane_typical.lib", fast = "build/flow/spg_lane/views/spg_lane_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, each through the reset synchronizer of its domain"
