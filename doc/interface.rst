@@ -82,9 +82,9 @@ Address            Contents
 0x4000 - 0x7FFF    pattern memories, 0x800 a lane (lane L at 0x4000 + 0x800 L)
 =================  =======================================================
 
-Any other address ends with PSLVERR. A write to it is ignored and a read
-returns 0. Writes to registers honour ``apb_pstrb`` byte by byte. Writes to
-read-only registers are ignored and end normally. ``CMD`` reads as 0.
+Any other address, including an offset of a lane block that holds no
+register, ends with PSLVERR. A write to it is ignored and a read returns 0. Writes to registers honour ``apb_pstrb`` byte by byte. Writes to
+read-only registers are ignored and end normally. ``CMD`` reads as 0. ``ARM`` and ``CMD`` act only when ``apb_pstrb[0]`` is set.
 
 2.2 Global registers
 --------------------
@@ -107,8 +107,9 @@ Offset   Name         Access  Reset         Fields
 =======  ===========  ======  ============  =============================================
 
 A write to ``ARM`` arms the lanes of ``wdata[7:0]`` whose ``CTRL.enable`` is set,
-clears the early and underflow flags, and enters the armed state, even while
-running. A mask of zero returns the sequencer to idle.
+stops every other lane, clears the early and underflow flags, and enters the
+armed state, even while running. A mask of zero returns the sequencer to
+idle. ``CMD.stop`` stops every lane and clears the armed set.
 
 2.3 Lane registers
 ------------------
@@ -150,8 +151,9 @@ the SJ engine reads it every cycle while armed or running. At other times the
 access ends with PSLVERR.
 
 Pattern-memory word w of lane L is at 0x4000 + 0x800 L + 8 w (bits 31:0) and
-+ 4 (bits 63:32). A write of the low half is held in the top, and the write
-of the high half then writes the whole 64-bit word. Each read performs a
++ 4 (bits 63:32). A write of the low half is held in the top, one holding
+register a lane, and the write of the high half then writes the whole 64-bit
+word. Each read performs a
 memory read and returns its half. Memory writes need ``apb_pstrb`` = 0xF, and
 otherwise end with PSLVERR and write nothing.
 

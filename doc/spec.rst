@@ -36,17 +36,17 @@ and the sizes and margins derived from them.
 A lane turns a symbol stream into DAC words. The units, in data-flow order,
 are listed in the following table.
 
-======================  ==================  ======================================================
-Unit                    Module              Function
-======================  ==================  ======================================================
-Interface               ``spg_lane_if``     core_clk interface rank, crossing, lane registers
-Pattern generator       ``spg_pattern_gen`` PRBS, compliance or memory symbols into a 64-symbol window
-Phase generator         ``spg_phase_gen``   step, accumulator, per-sample index and fraction
-Bit-slip shifter        ``spg_bit_slip``    per sample, ``FIR_TAPS`` + 1 symbols from the window
-FIR                     ``spg_fir``         per sample, y(n) and y(n+1)
-Interpolator            ``spg_interp``      DAC code from y(n), y(n+1) and the fraction
-DAC register            ``spg_lane``        192-bit output register
-======================  ==================  ======================================================
+======================  ====================  ==========================================================
+Unit                    Module                Function
+======================  ====================  ==========================================================
+Interface               ``spg_lane_if``       core_clk interface rank, crossing, lane registers
+Pattern generator       ``spg_pattern_gen``   PRBS, compliance or memory symbols into a 64-symbol window
+Phase generator         ``spg_phase_gen``     step, accumulator, per-sample index and fraction
+Bit-slip shifter        ``spg_bit_slip``      per sample, ``FIR_TAPS`` + 1 symbols from the window
+FIR                     ``spg_fir``           per sample, y(n) and y(n+1)
+Interpolator            ``spg_interp``        DAC code from y(n), y(n+1) and the fraction
+DAC register            ``spg_lane``          192-bit output register
+======================  ====================  ==========================================================
 
 The behaviour below is exact. The reference model (``model/spg_model.py``)
 implements it, and the RTL must give the same DAC codes bit for bit.
@@ -120,7 +120,10 @@ when the window is full. At most 0.75 UI a sample, a word consumes at most
 24 symbols, and a word needs at most 30 window symbols around its first
 sample, so a window that is refilled whenever 32 slots are free never runs
 dry while its source keeps up. A memory source that falls behind sets the
-sticky underflow flag; the DAC codes of that word are then not specified.
+sticky underflow flag. The DAC codes are then not specified until the next
+arm. The lane's 8-word prefetch buffer and its credit round trip carry a PAM3
+memory pattern at steps up to 0.72 UI (0.72 words a cycle), which covers
+25.6 GBd with its SSC and a small SJ. NRZ memory patterns need half that.
 
 3. Pattern sources
 ==================
@@ -256,11 +259,12 @@ budget is in the following table.
 ===============================================  ======
 Stage                                            Cycles
 ===============================================  ======
-trigger input register, sequencer                2
+sequencer, after the input register samples      1
 lane feed register                               1
 falling-edge interface rank, lane_clk capture    1
 step pipeline (SSC scaling, SJ, clamp)           3
-accumulator and sample positions                 2
+accumulator                                      1
+sample positions                                 2
 bit-slip                                         2
 FIR                                              2
 interpolation                                    2

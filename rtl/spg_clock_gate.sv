@@ -1,0 +1,19 @@
+// ============================================================================
+// spg_clock_gate.sv : lane clock gate on the kit ICG cell
+// ============================================================================
+
+module spg_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
