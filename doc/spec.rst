@@ -13,7 +13,7 @@ Ditsor-SPG is the eight-lane stressed-pattern generator of a USB4
 receiver-tolerance tester. Each lane delivers 32 six-bit DAC codes per
 1.125 GHz core cycle (36 GS/s). That is enough for NRZ at 20.625 Gb/s or PAM3
 at 25.6 GBd, with spread-spectrum clocking (SSC), sinusoidal jitter (SJ) and
-4-tap pre-emphasis applied in the digital domain. The four two-lane ports of
+pre-emphasis applied in the digital domain. The four two-lane ports of
 the tester's pattern ASIC are driven by one such block.
 
 The block is built in ASAP7 and hardened in two levels. ``spg_lane`` is
@@ -88,8 +88,10 @@ n = floor(p / 2^24) and its fraction is f = floor(p / 2^20) mod 16, in
 2.4 FIR
 -------
 
-The FIR has ``FIR_TAPS`` taps (default 4, accepted 3 to 5): one pre-cursor, the
-main cursor, and ``FIR_TAPS`` - 2 post-cursors. Coefficients are 6-bit two's
+The FIR has ``FIR_TAPS`` taps: one pre-cursor, the main cursor, and
+``FIR_TAPS`` - 2 post-cursors. The parameter accepts 3 to 5 and is the
+sizing parameter of the lane. It is set to 3, the count nearest the planned
+lane size (integration notes, section 2). Coefficients are 6-bit two's
 complement numbers from ``TAPS0`` and ``TAPS1``.
 
     y(n) = c_pre x S[n+1] + c_main x S[n] + c_post1 x S[n-1] + c_post2 x S[n-2] + c_post3 x S[n-3]

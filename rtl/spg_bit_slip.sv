@@ -4,7 +4,7 @@
 
 module spg_bit_slip #(
   parameter int SAMPLE   = 0,
-  parameter int FIR_TAPS = 4
+  parameter int FIR_TAPS = 3
 ) (
   input  logic                    clk,
   input  logic [73:0]             window,

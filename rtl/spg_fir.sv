@@ -3,7 +3,7 @@
 // ============================================================================
 
 module spg_fir #(
-  parameter int FIR_TAPS = 4
+  parameter int FIR_TAPS = 3
 ) (
   input  logic                    clk,
   input  logic [2*FIR_TAPS+1:0]   symbols,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module spg_lane #(
-  parameter int FIR_TAPS = 4
+  parameter int FIR_TAPS = 3
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

@@ -259,7 +259,9 @@ module spg_pattern_gen (
   logic signed [7:0] remaining;
   logic [255:0]      ring_twice;
 
-  assign remaining   = occupancy - $signed({3'b000, advance});
+  // The phase pipeline still reports the last words of a run for a few
+  // cycles after an arm, so its advance counts only while running.
+  assign remaining   = occupancy - $signed({3'b000, run ? advance : 5'd0});
   assign take        = (filling || ready || run) && block_valid && (remaining <= 8'sd32);
   assign window_full = (occupancy == 8'sd64);
 

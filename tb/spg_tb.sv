@@ -1,0 +1,1390 @@
+// ============================================================================
+// spg_tb.sv : top-level self-checking testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module spg_tb;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+  localparam int LANES     = 8;
+  localparam int REF_WORDS = 4096;
+  localparam int CFG_WORDS = 2048;
+  localparam int NEVER     = 32'h3FFF_FFFF;
+  localparam int SETTLE    = 20;        // core cycles from an APB end to the DAC
+  localparam int READY_MAX = 2000;      // core cycles from arm to ready
+
+  localparam int EXP_NONE    = 0;
+  localparam int EXP_IDLE    = 1;
+  localparam int EXP_RUN     = 2;
+  localparam int EXP_COLLIDE = 3;
+
+  localparam logic [15:0] ID        = 16'h0000;
+  localparam logic [15:0] SEQ_CTRL  = 16'h0004;
+  localparam logic [15:0] ARM       = 16'h0008;
+  localparam logic [15:0] CMD       = 16'h000C;
+  localparam logic [15:0] STATUS    = 16'h0010;
+  localparam logic [15:0] SSC_PEAK  = 16'h0014;
+  localparam logic [15:0] SSC_SLOPE = 16'h0018;
+  localparam logic [15:0] SJ_FREQ   = 16'h001C;
+
+  localparam logic [15:0] CTRL      = 16'h00;
+  localparam logic [15:0] RATE      = 16'h04;
+  localparam logic [15:0] PHASE     = 16'h08;
+  localparam logic [15:0] SEED      = 16'h0C;
+  localparam logic [15:0] TAPS0     = 16'h10;
+  localparam logic [15:0] TAPS1     = 16'h14;
+  localparam logic [15:0] LEVEL     = 16'h18;
+  localparam logic [15:0] USER      = 16'h1C;
+  localparam logic [15:0] PM_LEN    = 16'h20;
+  localparam logic [15:0] LSTATUS   = 16'h24;
+
+  localparam logic [31:0] ID_VALUE  = 32'h5350_4731;
+
+  string test         = "workload";
+  real   period_ns    = 0.888889;
+  real   apb_phase_ns = 2.7;
+  int    parity       = 0;
+  int    source       = 0;
+  int    timeout_us   = 60;
+  bit    trace        = 1'b0;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic       core_clk    = 1'b0;
+  logic       apb_clk     = 1'b0;
+  logic [7:0] lane_clk    = '0;
+  logic       core_rst_n  = 1'b0;
+  logic       apb_presetn = 1'b0;
+  int         cyc         = 0;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("apb_phase_ns=%f", apb_phase_ns));
+    void'($value$plusargs("parity=%d", parity));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    fork
+      forever begin
+        #(low_ns)  core_clk = 1'b1;
+        #(high_ns) core_clk = 1'b0;
+      end
+      begin
+        #(apb_phase_ns);
+        forever #5 apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  // Lane N follows core_clk by 40 + 17 N ps.
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clk
+    always @(core_clk) lane_clk[n] <= #(0.040 + 0.017 * n) core_clk;
+  end
+
+  always @(posedge core_clk) cyc <= cyc + 1;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  logic         psel    = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite  = 1'b0;
+  logic [15:0]  paddr   = '0;
+  logic [31:0]  pwdata  = '0;
+  logic [3:0]   pstrb   = '0;
+  logic [3:0]   trig    = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire  [3:0]   mark_out;
+  wire  [7:0]   stat_out;
+  wire  [139:0] scan_out;
+  wire  [191:0] dac [LANES];
+
+  spg_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (psel),
+    .apb_penable (penable),
+    .apb_pwrite  (pwrite),
+    .apb_paddr   (paddr),
+    .apb_pwdata  (pwdata),
+    .apb_pstrb   (pstrb),
+    .apb_pprot   (3'b010),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .trig_in     (trig),
+    .mark_out    (mark_out),
+    .stat_out    (stat_out),
+    .lane_clk0   (lane_clk[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane_clk4   (lane_clk[4]),
+    .lane_clk5   (lane_clk[5]),
+    .lane_clk6   (lane_clk[6]),
+    .lane_clk7   (lane_clk[7]),
+    .dac_code0   (dac[0]),
+    .dac_code1   (dac[1]),
+    .dac_code2   (dac[2]),
+    .dac_code3   (dac[3]),
+    .dac_code4   (dac[4]),
+    .dac_code5   (dac[5]),
+    .dac_code6   (dac[6]),
+    .dac_code7   (dac[7]),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     ('0),
+    .scan_out    (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL cycle %0d: %s", cyc, message);
+  endtask
+
+  task automatic finish();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test);
+    $finish;
+  endtask
+
+  initial begin
+    #(timeout_us * 1000.0);
+    fail($sformatf("watchdog after %0d us", timeout_us));
+    finish();
+  end
+
+  // --------------------------------------------------------------------------
+  // DAC checkers
+  // --------------------------------------------------------------------------
+  logic [191:0] dac_ref [REF_WORDS];
+  logic [15:0]  tag_ref [512];
+
+  int     exp_mode  [LANES];
+  int     exp_idle  [LANES];
+  int     exp_start [LANES];
+  int     exp_base  [LANES];
+  int     exp_count [LANES];
+  int     lane_errors [LANES];
+  int     words_checked [LANES];
+  longint codes_matched = 0;
+
+  // pattern-memory collision bookkeeping
+  int collide_new_base = 0;
+  int collide_write_end = NEVER;
+  int collide_first_new = NEVER;
+  int collide_state [512];
+  int collide_old_seen = 0;
+  int collide_after = 0;
+
+  initial begin
+    for (int n = 0; n < LANES; n++) begin
+      exp_mode[n]      = EXP_NONE;
+      exp_idle[n]      = 32;
+      exp_start[n]     = NEVER;
+      exp_base[n]      = 0;
+      exp_count[n]     = 0;
+      lane_errors[n]   = 0;
+      words_checked[n] = 0;
+    end
+    for (int k = 0; k < 512; k++)
+      collide_state[k] = 0;
+  end
+
+  function automatic logic [191:0] idle_word(int code);
+    return {32{code[5:0]}};
+  endfunction
+
+  function automatic int codes_equal(logic [191:0] seen, logic [191:0] expected);
+    int count = 0;
+    for (int i = 0; i < 32; i++)
+      if (seen[6*i +: 6] === expected[6*i +: 6])
+        count++;
+    return count;
+  endfunction
+
+  task automatic expect_word(int n, int m, logic [191:0] seen, logic [191:0] expected);
+    if (seen !== expected) begin
+      errors++;
+      lane_errors[n]++;
+      if (lane_errors[n] <= 3)
+        $display("BENCH FAIL cycle %0d lane %0d word %0d: expected %h seen %h",
+                 cyc, n, m, expected, seen);
+    end
+  endtask
+
+  // A lane read returns the whole old or the whole new word, and never the
+  // old one after the write has ended.
+  task automatic check_collide(int n, logic [191:0] seen);
+    int m;
+    int pass;
+    bit is_old;
+    bit is_new;
+
+    m = cyc - exp_start[n];
+    if (m < 0) begin
+      expect_word(n, m, seen, idle_word(exp_idle[n]));
+      return;
+    end
+    if (m >= exp_count[n])
+      return;
+
+    is_old = seen === dac_ref[exp_base[n] + m];
+    is_new = seen === dac_ref[collide_new_base + m];
+    words_checked[n]++;
+    pass = tag_ref[m] == 16'hFFFF ? -1 : int'(tag_ref[m]);
+
+    if (!is_old && !is_new)
+      expect_word(n, m, seen, dac_ref[exp_base[n] + m]);
+    if (cyc > collide_write_end + 80) begin
+      collide_after++;
+      if (!is_new)
+        fail($sformatf("lane %0d word %0d shows the old memory word after the write", n, m));
+    end
+    if (pass >= 0 && is_old && !is_new) begin
+      collide_old_seen++;
+      if (collide_state[pass] == 2 || collide_first_new <= pass)
+        fail($sformatf("lane %0d word %0d: old copy of memory word after a new one (pass %0d)",
+                       n, m, pass));
+      collide_state[pass] = 1;
+    end
+    if (pass >= 0 && is_new && !is_old) begin
+      if (collide_state[pass] == 1)
+        fail($sformatf("lane %0d word %0d: memory word mixed within pass %0d", n, m, pass));
+      collide_state[pass] = 2;
+      if (pass < collide_first_new)
+        collide_first_new = pass;
+    end
+  endtask
+
+  task automatic check_lane(int n, logic [191:0] seen);
+    int m;
+
+    case (exp_mode[n])
+      EXP_IDLE:
+        expect_word(n, -1, seen, idle_word(exp_idle[n]));
+      EXP_RUN: begin
+        m = cyc - exp_start[n];
+        if (m < 0)
+          expect_word(n, m, seen, idle_word(exp_idle[n]));
+        else if (m < exp_count[n]) begin
+          codes_matched += codes_equal(seen, dac_ref[exp_base[n] + m]);
+          words_checked[n]++;
+          expect_word(n, m, seen, dac_ref[exp_base[n] + m]);
+        end
+      end
+      EXP_COLLIDE:
+        check_collide(n, seen);
+      default: ;
+    endcase
+  endtask
+
+  // Word k leaves at lane edge k and is sampled half a period later.
+  for (genvar n = 0; n < LANES; n++) begin : g_check
+    always @(negedge lane_clk[n]) check_lane(n, dac[n]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Marker and status monitor
+  // --------------------------------------------------------------------------
+  int         mark0_count   = 0;
+  int         mark0_cycle   = -1;
+  int         armed_rise    = -1;
+  int         ready_rise    = -1;
+  bit         outputs_quiet = 1'b0;
+  logic [3:0] mark_prev     = '0;
+  logic [7:0] stat_prev     = '0;
+  int         wrap_cycles [$];
+  int         turn_cycles [$];
+
+  always @(negedge core_clk) begin
+    if (mark_out[0] === 1'b1) begin
+      if (mark_prev[0] === 1'b1)
+        fail("mark_out[0] high for two cycles");
+      mark0_count++;
+      mark0_cycle = cyc;
+      for (int n = 0; n < LANES; n++)
+        if (exp_mode[n] inside {EXP_RUN, EXP_COLLIDE} && exp_start[n] == NEVER)
+          exp_start[n] = cyc + 15;
+    end
+    if (mark_out[2] === 1'b1)
+      wrap_cycles.push_back(cyc);
+    if (mark_out[3] === 1'b1)
+      turn_cycles.push_back(cyc);
+    if ((mark_out[2] === 1'b1 || mark_out[3] === 1'b1) && mark_out[1] !== 1'b1)
+      fail($sformatf("mark_out %b pulses while not running", mark_out));
+    if (stat_out[0] === 1'b1 && stat_prev[0] !== 1'b1)
+      armed_rise = cyc;
+    if (stat_out[1] === 1'b1 && stat_prev[1] !== 1'b1)
+      ready_rise = cyc;
+    if (outputs_quiet && (mark_out !== '0 || stat_out !== '0))
+      fail($sformatf("mark_out %b stat_out %b during core reset", mark_out, stat_out));
+    if (trace && (stat_out !== stat_prev || mark_out !== mark_prev))
+      $display("trace cycle %0d: stat_out %b mark_out %b", cyc, stat_out, mark_out);
+    mark_prev = mark_out;
+    stat_prev = stat_out;
+  end
+
+  // Both resume just after a core edge, once cyc holds that edge's number.
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #0.05;
+  endtask
+
+  task automatic wait_until_cycle(int target);
+    while (cyc < target) begin
+      @(posedge core_clk);
+      #0.05;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB tasks
+  // --------------------------------------------------------------------------
+  int apb_count = 0;
+  int apb_end   = 0;
+
+  task automatic apb_access(input bit write, input logic [15:0] address,
+                            input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [31:0] rdata, output bit error,
+                            output bit dropped, input bit immediate = 1'b0);
+    int waited = 0;
+
+    dropped = 1'b0;
+    error   = 1'b0;
+    rdata   = '0;
+    if (!immediate) begin
+      @(posedge apb_clk);
+      #1;
+    end
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = data;
+    pstrb   = write ? strobe : 4'h0;
+    @(posedge apb_clk);
+    #1;
+    penable = 1'b1;
+
+    forever begin
+      @(negedge apb_clk);
+      if (!apb_presetn) begin
+        dropped = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if (++waited == 400) begin
+        fail($sformatf("APB access to %h never ended", address));
+        dropped = 1'b1;
+        break;
+      end
+    end
+
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (trace)
+      $display("trace cycle %0d: APB %s %h data %h strobe %b, PSLVERR %0d dropped %0d",
+               cyc, write ? "write" : "read", address, write ? data : apb_prdata, strobe,
+               apb_pslverr, dropped);
+    if (!dropped) begin
+      @(posedge apb_clk);
+      apb_end = cyc;
+      apb_count++;
+      #1;
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  logic [31:0] shadow [256];
+
+  function automatic logic [31:0] lane_reg(int lane, logic [15:0] offset);
+    return 32'h0100 + 32'h40 * lane + 32'(offset);
+  endfunction
+
+  task automatic shadow_reset();
+    for (int k = 0; k < 256; k++)
+      shadow[k] = '0;
+    shadow[ID >> 2]        = ID_VALUE;
+    shadow[SSC_PEAK >> 2]  = 32'h147AE;
+    shadow[SSC_SLOPE >> 2] = 32'h4B3;
+    for (int n = 0; n < LANES; n++) begin
+      shadow[lane_reg(n, RATE)  >> 2] = 32'h0092_AAAB;
+      shadow[lane_reg(n, SEED)  >> 2] = 32'h7FFF_FFFF;
+      shadow[lane_reg(n, TAPS0) >> 2] = 32'h0000_1800;
+      shadow[lane_reg(n, LEVEL) >> 2] = 32'h0000_2020;
+      shadow[lane_reg(n, PM_LEN) >> 2] = 32'h0000_00FF;
+    end
+  endtask
+
+  function automatic logic [31:0] field_mask(logic [15:0] address);
+    if (address >= 16'h0100 && address < 16'h0300)
+      case (address[5:0])
+        6'h00:   return 32'h0000_07FF;
+        6'h04:   return 32'h00FF_FFFF;
+        6'h08:   return 32'h00FF_FFFF;
+        6'h0C:   return 32'h7FFF_FFFF;
+        6'h10:   return 32'h3F3F_3F3F;
+        6'h14:   return 32'h0000_003F;
+        6'h18:   return 32'h0000_3F3F;
+        6'h1C:   return 32'hFFFF_FFFF;
+        6'h20:   return 32'h0000_00FF;
+        default: return 32'h0;
+      endcase
+    case (address)
+      SEQ_CTRL:  return 32'h0000_0007;
+      SSC_PEAK:  return 32'h0003_FFFF;
+      SSC_SLOPE: return 32'h000F_FFFF;
+      SJ_FREQ:   return 32'hFFFF_FFFF;
+      default:   return 32'h0;
+    endcase
+  endfunction
+
+  task automatic write_reg(logic [15:0] address, logic [31:0] data,
+                           logic [3:0] strobe = 4'hF);
+    logic [31:0] rdata;
+    bit          error;
+    bit          dropped;
+
+    apb_access(1'b1, address, data, strobe, rdata, error, dropped);
+    if (error || dropped)
+      fail($sformatf("write %h = %h ended with PSLVERR %0d, dropped %0d",
+                     address, data, error, dropped));
+    if (address < 16'h0400 && field_mask(address) != 0)
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          shadow[address >> 2][8*b +: 8] = data[8*b +: 8];
+  endtask
+
+  task automatic read_reg(logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit dropped;
+
+    apb_access(1'b0, address, '0, 4'h0, data, error, dropped);
+    if (error || dropped)
+      fail($sformatf("read %h ended with PSLVERR %0d, dropped %0d", address, error, dropped));
+  endtask
+
+  task automatic check_reg(logic [15:0] address, logic [31:0] expected,
+                           logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read %h = %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic check_error(bit write, logic [15:0] address, logic [31:0] data = '0,
+                             logic [3:0] strobe = 4'hF, bit zero_data = 1'b0);
+    logic [31:0] rdata;
+    bit          error;
+    bit          dropped;
+
+    apb_access(write, address, data, strobe, rdata, error, dropped);
+    if (dropped || error !== 1'b1)
+      fail($sformatf("%s %h ended without PSLVERR", write ? "write" : "read", address));
+    if (zero_data && !write && rdata !== '0)
+      fail($sformatf("erroring read %h returned %h", address, rdata));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+  logic [31:0] cfg [CFG_WORDS];
+  int          case_mask;
+  int          case_words;
+  int          case_registers;
+  int          case_memory;
+  int          figure_base;
+  int          case_base;
+
+  task automatic load_case(string name, int base);
+    for (int k = 0; k < CFG_WORDS; k++)
+      cfg[k] = '0;
+    $readmemh({"tests/cases/", name, ".cfg"}, cfg);
+    case_mask      = cfg[0];
+    case_words     = cfg[1];
+    case_registers = cfg[2];
+    case_memory    = cfg[3];
+    figure_base    = 5 + 2 * (case_registers + case_memory);
+    case_base      = base;
+    $readmemh({"tests/cases/", name, ".dac"}, dac_ref, base);
+    if (case_mask == 0 || case_words == 0)
+      fail({"empty case ", name});
+  endtask
+
+  function automatic int extra_figure(int k);
+    int index = figure_base + 2 * $countones(case_mask);
+
+    index += 1 + cfg[index];
+    index += 1 + cfg[index];
+    return index + k;
+  endfunction
+
+  task automatic program_case();
+    logic [15:0] address;
+    logic [31:0] value;
+
+    for (int k = 0; k < case_registers; k++) begin
+      address = cfg[5 + 2*k][15:0];
+      value   = cfg[6 + 2*k];
+      if (shadow[address >> 2] !== value)
+        write_reg(address, value);
+    end
+    for (int k = 0; k < case_memory; k++)
+      write_reg(cfg[5 + 2*(case_registers + k)][15:0], cfg[6 + 2*(case_registers + k)]);
+  endtask
+
+  function automatic int idle_code(int lane);
+    return int'(shadow[lane_reg(lane, LEVEL) >> 2][13:8]);
+  endfunction
+
+  function automatic int lane_enabled(int lane);
+    return int'(shadow[lane_reg(lane, CTRL) >> 2][0]);
+  endfunction
+
+  task automatic expect_idle(int lane);
+    exp_idle[lane] = idle_code(lane);
+    exp_mode[lane] = EXP_IDLE;
+  endtask
+
+  task automatic expect_idle_all();
+    for (int n = 0; n < LANES; n++)
+      expect_idle(n);
+  endtask
+
+  task automatic expect_none_all();
+    for (int n = 0; n < LANES; n++)
+      exp_mode[n] = EXP_NONE;
+  endtask
+
+  // Armed lanes show their idle code until mark_out[0] sets word 0.
+  task automatic expect_armed(int mask);
+    int rank = 0;
+
+    for (int n = 0; n < LANES; n++) begin
+      exp_idle[n] = idle_code(n);
+      if (mask >> n & 1) begin
+        exp_start[n] = NEVER;
+        exp_base[n]  = case_base + rank * case_words;
+        exp_count[n] = case_words;
+        exp_mode[n]  = EXP_RUN;
+        rank++;
+      end else
+        exp_mode[n] = EXP_IDLE;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequencing
+  // --------------------------------------------------------------------------
+  bit running = 1'b0;
+
+  task automatic power_up();
+    shadow_reset();
+    expect_none_all();
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    wait_cycles(24);
+    #0.3;
+    core_rst_n = 1'b1;
+    @(posedge apb_clk);
+    #2;
+    apb_presetn = 1'b1;
+    wait_cycles(6);
+    expect_idle_all();
+    repeat (3) @(posedge apb_clk);
+    if (stat_out !== '0 || mark_out !== '0)
+      fail($sformatf("after reset mark_out %b stat_out %b", mark_out, stat_out));
+  endtask
+
+  task automatic set_trigger_source(int input_index, bit external = 1'b1);
+    source = input_index;
+    write_reg(SEQ_CTRL, {29'd0, external, 2'(input_index)});
+  endtask
+
+  task automatic settle_idle();
+    wait_cycles(SETTLE);
+    expect_idle_all();
+    running = 1'b0;
+  endtask
+
+  task automatic go_idle();
+    if (!running && stat_out[0] !== 1'b1)
+      return;
+    if (running)
+      expect_none_all();
+    write_reg(ARM, 0);
+    settle_idle();
+  endtask
+
+  task automatic stop();
+    expect_none_all();
+    write_reg(CMD, 32'h2);
+    settle_idle();
+    if (stat_out[2] !== 1'b0 || mark_out[1] !== 1'b0)
+      fail("still running after CMD.stop");
+  endtask
+
+  task automatic arm(int mask);
+    if (running)
+      expect_none_all();
+    else
+      expect_armed(mask);
+    write_reg(ARM, mask);
+    if (running) begin
+      wait_cycles(SETTLE);
+      expect_armed(mask);
+      running = 1'b0;
+    end
+  endtask
+
+  bit arm_done = 1'b0;
+
+  task automatic arm_background(int mask);
+    expect_armed(mask);
+    armed_rise = -1;
+    arm_done   = 1'b0;
+    fork
+      begin
+        write_reg(ARM, mask);
+        arm_done = 1'b1;
+      end
+    join_none
+    while (armed_rise < 0)
+      @(negedge core_clk);
+    #0.05;
+  endtask
+
+  task automatic wait_ready();
+    int          waited = 0;
+    logic [31:0] status;
+
+    while (stat_out[1] !== 1'b1) begin
+      @(negedge core_clk);
+      if (++waited == READY_MAX) begin
+        read_reg(STATUS, status);
+        fail($sformatf("armed lanes never reported ready, STATUS %h", status));
+        return;
+      end
+    end
+    #0.01;
+  endtask
+
+  // Pulses the unselected inputs first, which must be ignored.
+  task automatic trigger_external(output int sampling_edge);
+    int marks = mark0_count;
+
+    clear_counts();
+    @(posedge core_clk);
+    #0.1;
+    trig = ~(4'b1 << source);
+    wait_cycles(3);
+    #0.1;
+    trig = '0;
+    wait_cycles(3);
+    if (mark0_count != marks)
+      fail($sformatf("trigger from unselected inputs accepted (source %0d)", source));
+
+    @(posedge core_clk);
+    #0.1;
+    trig[source] = 1'b1;
+    sampling_edge = cyc + 1;
+    wait_cycles(4);
+    #0.1;
+    trig = '0;
+    if (mark0_count != marks + 1)
+      fail($sformatf("external trigger at edge %0d not accepted", sampling_edge));
+    else if (mark0_cycle != sampling_edge + 1)
+      fail($sformatf("trigger sampled at edge %0d accepted at %0d, expected %0d",
+                     sampling_edge, mark0_cycle, sampling_edge + 1));
+    running = 1'b1;
+  endtask
+
+  task automatic trigger_command();
+    int marks = mark0_count;
+
+    clear_counts();
+    write_reg(CMD, 32'h1);
+    wait_cycles(2);
+    if (mark0_count != marks + 1)
+      fail("CMD.trigger not accepted");
+    running = 1'b1;
+  endtask
+
+  task automatic run_case(string name, bit external, int base = 0);
+    int edge_sampled;
+
+    load_case(name, base);
+    go_idle();
+    program_case();
+    arm(case_mask);
+    wait_ready();
+    if (external)
+      trigger_external(edge_sampled);
+    else
+      trigger_command();
+  endtask
+
+  task automatic wait_window();
+    wait_until_cycle(mark0_cycle + 15 + case_words + 2);
+  endtask
+
+  task automatic check_words_seen(int mask, int count);
+    for (int n = 0; n < LANES; n++)
+      if ((mask >> n & 1) && words_checked[n] < count)
+        fail($sformatf("lane %0d compared %0d words, expected %0d", n, words_checked[n], count));
+  endtask
+
+  task automatic clear_counts();
+    for (int n = 0; n < LANES; n++)
+      words_checked[n] = 0;
+    codes_matched = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [31:0] status;
+    int          window;
+
+    set_trigger_source(2);
+    run_case("workload", 1'b1);
+    window = case_words;
+
+    wait_cycles(20);
+    if (stat_out[2] !== 1'b1 || mark_out[1] !== 1'b1 || stat_out[5] !== 1'b1 || stat_out[6] !== 1'b1)
+      fail($sformatf("stat_out %b mark_out %b while running with SSC and SJ", stat_out, mark_out));
+    read_reg(STATUS, status);
+    if (status[23:16] !== 8'hFF || status[4] !== 1'b0 || status[31:24] !== 8'h00 || status[2] !== 1'b1)
+      fail($sformatf("STATUS %h while all lanes run", status));
+    check_reg(lane_reg(3, LSTATUS), 32'h2, 32'h6);
+
+    wait_window();
+    check_words_seen(8'hFF, window);
+    $display("FIGURE samples_per_cycle %0d", codes_matched / window);
+    stop();
+    check_reg(STATUS, 32'h0);
+  endtask
+
+  task automatic test_prbs();
+    set_trigger_source(0);
+    run_case("prbs_a", 1'b1);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    stop();
+
+    run_case("prbs_b", 1'b0);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    stop();
+  endtask
+
+  task automatic test_patterns();
+    logic [31:0] status;
+
+    set_trigger_source(1);
+    run_case("compliance", 1'b1);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+
+    set_trigger_source(3);
+    run_case("memory", 1'b1);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    if (stat_out[4] !== 1'b0)
+      fail("underflow flagged on memory lanes");
+    read_reg(STATUS, status);
+    if (status[31:24] !== 8'h00 || status[23:16] !== 8'(case_mask))
+      fail($sformatf("STATUS %h with memory lanes %h running", status, case_mask));
+    stop();
+  endtask
+
+  task automatic test_collide();
+    logic [15:0] address;
+    int          edge_sampled;
+
+    set_trigger_source(1);
+    load_case("collide_old", 0);
+    collide_new_base = 1024;
+    $readmemh("tests/cases/collide_new.dac", dac_ref, collide_new_base);
+    $readmemh("tests/cases/collide.tag", tag_ref);
+    go_idle();
+    program_case();
+    arm(case_mask);
+    exp_mode[2] = EXP_COLLIDE;
+    wait_ready();
+    trigger_external(edge_sampled);
+
+    address = 16'h4000 + 16'h800 * 2 + 16'(8 * cfg[extra_figure(0)]);
+    wait_until_cycle(mark0_cycle + 15 + 24);
+    write_reg(address,     cfg[extra_figure(1)]);
+    write_reg(address + 4, cfg[extra_figure(2)]);
+    collide_write_end = apb_end;
+
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    if (collide_old_seen == 0)
+      fail("no old copy of the memory word was compared");
+    if (collide_after < 20)
+      fail($sformatf("only %0d words compared after the write", collide_after));
+    stop();
+    check_reg(address,     cfg[extra_figure(1)]);
+    check_reg(address + 4, cfg[extra_figure(2)]);
+  endtask
+
+  // Pulses must follow the model's spacing, at one fixed offset from it.
+  task automatic check_pulses(string name, int pulses [$], int first_figure, int window_start,
+                              int window_end);
+    int expected [$];
+    int offset;
+    int count = cfg[first_figure];
+
+    for (int k = 0; k < count; k++)
+      expected.push_back(cfg[first_figure + 1 + k]);
+    while (pulses.size() > 0 && pulses[0] < window_start)
+      void'(pulses.pop_front());
+    if (expected.size() == 0 || pulses.size() == 0) begin
+      fail($sformatf("%s: %0d pulses seen, %0d expected", name, pulses.size(), expected.size()));
+      return;
+    end
+    offset = pulses[0] - (window_start + expected[0]);
+    if (offset < -3 || offset > 16)
+      fail($sformatf("%s: first pulse %0d cycles from word %0d", name, offset, expected[0]));
+    while (expected.size() > 0 && window_start + expected[$] + offset >= window_end)
+      void'(expected.pop_back());
+    while (pulses.size() > 0 && pulses[$] >= window_end)
+      void'(pulses.pop_back());
+    if (pulses.size() != expected.size())
+      fail($sformatf("%s: %0d pulses, model %0d", name, pulses.size(), expected.size()));
+    for (int k = 0; k < pulses.size() && k < expected.size(); k++)
+      if (pulses[k] != window_start + expected[k] + offset)
+        fail($sformatf("%s pulse %0d at cycle %0d, model word %0d", name, k, pulses[k], expected[k]));
+  endtask
+
+  task automatic test_ssc();
+    int  lanes;
+    int  turns;
+    longint rate;
+    longint spread;
+    longint ppm_centi;
+    int  start;
+
+    set_trigger_source(2);
+    run_case("ssc", 1'b1);
+    start = mark0_cycle;
+    wrap_cycles.delete();
+    turn_cycles.delete();
+    wait_window();
+    check_words_seen(case_mask, case_words);
+
+    lanes = $countones(case_mask);
+    for (int k = 0; k < lanes; k++) begin
+      rate      = cfg[figure_base + 2*k];
+      spread    = cfg[figure_base + 2*k + 1];
+      ppm_centi = spread * 100_000_000 / rate;
+      $display("ssc lane rank %0d: rate %h, peak reduction %0d, %0d.%02d ppm",
+               k, rate, spread, ppm_centi / 100, ppm_centi % 100);
+      if (ppm_centi < 495000 || ppm_centi > 505000)
+        fail($sformatf("peak deviation %0d/100 ppm outside 5000 ppm +-1%%", ppm_centi));
+    end
+    turns = figure_base + 2 * lanes;
+    check_pulses("mark_out[3] SSC turn", turn_cycles, turns, start, start + case_words);
+    check_pulses("mark_out[2] SJ wrap", wrap_cycles, turns + 1 + cfg[turns], start,
+                 start + case_words);
+    stop();
+  endtask
+
+  task automatic test_gating();
+    int          edge_sampled;
+    logic [31:0] ctrl3;
+    logic [31:0] ctrl7;
+
+    set_trigger_source(1);
+    load_case("prbs_a", 0);
+    program_case();
+    ctrl3 = shadow[lane_reg(3, CTRL) >> 2];
+    ctrl7 = shadow[lane_reg(7, CTRL) >> 2];
+    write_reg(lane_reg(7, CTRL), 32'h0);
+    arm(8'hFF);
+    exp_mode[7] = EXP_IDLE;
+    check_reg(ARM, 32'h7F);
+    wait_ready();
+    trigger_external(edge_sampled);
+
+    wait_until_cycle(mark0_cycle + 15 + 16);
+    exp_mode[3] = EXP_NONE;
+    write_reg(lane_reg(3, CTRL), ctrl3 & ~32'h1);
+    wait_cycles(SETTLE);
+    expect_idle(3);
+    check_reg(lane_reg(3, LSTATUS), 32'h0, 32'h2);
+    wait_window();
+    check_words_seen(8'h77, case_words);
+
+    // enabled again, still idle until armed
+    exp_mode[7] = EXP_NONE;
+    write_reg(lane_reg(7, LEVEL), 32'h1120);
+    write_reg(lane_reg(7, CTRL), ctrl7);
+    write_reg(lane_reg(3, CTRL), ctrl3);
+    wait_cycles(SETTLE);
+    expect_idle(7);
+    expect_idle(3);
+    wait_cycles(60);
+
+    stop();
+    arm(8'hFF);
+    check_reg(ARM, 32'hFF);
+    wait_ready();
+    trigger_external(edge_sampled);
+    wait_window();
+    check_words_seen(8'hFF, case_words);
+    stop();
+  endtask
+
+  task automatic test_trigger();
+    int delay;
+    int marks;
+    int edge_sampled;
+    logic [31:0] status;
+
+    set_trigger_source(3);
+
+    // idle: ignored
+    marks = mark0_count;
+    @(posedge core_clk);
+    #0.1;
+    trig = 4'hF;
+    wait_cycles(4);
+    #0.1;
+    trig = '0;
+    write_reg(CMD, 32'h1);
+    wait_cycles(30);
+    if (mark0_count != marks || stat_out[2:0] !== 3'b000)
+      fail("trigger accepted while idle");
+
+    // arm to ready, measured
+    load_case("memory", 0);
+    program_case();
+    arm(case_mask);
+    wait_ready();
+    delay = ready_rise - armed_rise;
+    $display("arm to ready: %0d cycles", delay);
+    if (delay < 3)
+      fail($sformatf("ready %0d cycles after armed", delay));
+
+    // one cycle before ready: rejected, early flag
+    go_idle();
+    marks = mark0_count;
+    arm_background(case_mask);
+    wait_until_cycle(armed_rise + delay - 2);
+    #0.1;
+    trig[source] = 1'b1;
+    wait_ready();
+    if (ready_rise != armed_rise + delay)
+      fail($sformatf("arm to ready %0d cycles, first arm took %0d", ready_rise - armed_rise, delay));
+    wait_cycles(4);
+    #0.1;
+    trig = '0;
+    if (mark0_count != marks)
+      fail("trigger one cycle before ready was accepted");
+    wait (arm_done);
+    if (stat_out[3] !== 1'b1)
+      fail("early flag not set by a trigger before ready");
+    read_reg(STATUS, status);
+    if (status[3] !== 1'b1 || status[0] !== 1'b1 || status[1] !== 1'b1)
+      fail($sformatf("STATUS %h after an early trigger", status));
+
+    // first cycle of ready: accepted; every ARM write clears the early flag
+    wait_cycles(20);
+    if (stat_out[3] !== 1'b1)
+      fail("early flag cleared before the next arm");
+    go_idle();
+    if (stat_out[3] !== 1'b0)
+      fail("early flag not cleared by an ARM write");
+    arm_background(case_mask);
+    wait_until_cycle(armed_rise + delay - 1);
+    #0.1;
+    trig[source] = 1'b1;
+    edge_sampled = cyc + 1;
+    clear_counts();
+    wait_cycles(4);
+    #0.1;
+    trig = '0;
+    wait (arm_done);
+    if (ready_rise != edge_sampled)
+      fail($sformatf("ready rose at %0d, trigger sampled at %0d", ready_rise, edge_sampled));
+    if (mark0_count != marks + 1 || mark0_cycle != edge_sampled + 1)
+      fail($sformatf("trigger in the first ready cycle: marks %0d, accepted at %0d, expected %0d",
+                     mark0_count - marks, mark0_cycle, edge_sampled + 1));
+    running = 1'b1;
+
+    // running: ignored
+    wait_cycles(20);
+    marks = mark0_count;
+    #0.1;
+    trig[source] = 1'b1;
+    wait_cycles(3);
+    #0.1;
+    trig = '0;
+    write_reg(CMD, 32'h1);
+    if (mark0_count != marks)
+      fail("trigger accepted while running");
+    wait_window();
+    check_words_seen(case_mask, case_words);
+
+    // ARM while running restarts from word 0
+    arm(case_mask);
+    wait_ready();
+    trigger_command();
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    stop();
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] low_word;
+    logic [15:0] address;
+
+    // reset values
+    check_reg(ID,        ID_VALUE);
+    check_reg(SEQ_CTRL,  32'h0);
+    check_reg(ARM,       32'h0);
+    check_reg(CMD,       32'h0);
+    check_reg(STATUS,    32'h0);
+    check_reg(SSC_PEAK,  32'h147AE);
+    check_reg(SSC_SLOPE, 32'h4B3);
+    check_reg(SJ_FREQ,   32'h0);
+    foreach (shadow[k])
+      if (k >= 64 && k < 192 && (k - 64) / 16 inside {0, 5} && (k % 16) < 10)
+        check_reg(16'(4 * k), shadow[k]);
+    for (int n = 1; n < LANES; n++)
+      if (n != 5)
+        check_reg(lane_reg(n, RATE), 32'h0092_AAAB);
+
+    // writable fields; lane 6 stops its own clock, so its DAC is not judged
+    exp_mode[6] = EXP_NONE;
+    foreach (shadow[k]) begin
+      address = 16'(4 * k);
+      if (address inside {SEQ_CTRL, SSC_PEAK, SSC_SLOPE, SJ_FREQ}
+          || (k >= 160 && k < 176 && field_mask(address) != 0)) begin
+        write_reg(address, 32'hFFFF_FFFF);
+        check_reg(address, field_mask(address));
+        write_reg(address, 32'hA5C3_5A3C);
+        check_reg(address, 32'hA5C3_5A3C & field_mask(address));
+      end
+    end
+    for (int n = 0; n < LANES; n++)
+      write_reg(lane_reg(n, USER), 32'h7E00_0000 + n * 32'h0101_0001);
+    for (int n = 0; n < LANES; n++)
+      check_reg(lane_reg(n, USER), 32'h7E00_0000 + n * 32'h0101_0001);
+
+    // byte strobes
+    write_reg(SJ_FREQ, 32'h1122_3344);
+    write_reg(SJ_FREQ, 32'hAABB_CCDD, 4'b0101);
+    check_reg(SJ_FREQ, 32'h11BB_33DD);
+    write_reg(SJ_FREQ, 32'h9900_0000, 4'b1000);
+    check_reg(SJ_FREQ, 32'h99BB_33DD);
+    write_reg(lane_reg(2, TAPS0), 32'h3F3F_3F3F);
+    write_reg(lane_reg(2, TAPS0), 32'h0000_0000, 4'b0010);
+    check_reg(lane_reg(2, TAPS0), 32'h3F3F_003F);
+    write_reg(lane_reg(4, RATE), 32'h0012_3456, 4'b0000);
+    check_reg(lane_reg(4, RATE), 32'h0092_AAAB);
+
+    // read-only and write-only
+    write_reg(ID, 32'h0);
+    check_reg(ID, ID_VALUE);
+    check_reg(16'h0003, ID_VALUE);
+    write_reg(STATUS, 32'hFFFF_FFFF);
+    check_reg(STATUS, 32'h0);
+    write_reg(lane_reg(3, LSTATUS), 32'hF);
+    check_reg(lane_reg(3, LSTATUS), 32'h0);
+    check_reg(CMD, 32'h0);
+
+    // unmapped addresses
+    check_error(1'b0, 16'h0020, '0, 4'h0, 1'b1);
+    check_error(1'b1, 16'h00FC, 32'h0000_0007);
+    check_error(1'b1, 16'h0300, 32'h0000_07FF);
+    check_error(1'b0, 16'h0128, '0, 4'h0, 1'b1);
+    check_error(1'b1, 16'h0168, 32'h0000_0055);
+    check_error(1'b0, 16'h1FFC, '0, 4'h0, 1'b1);
+    check_error(1'b1, 16'h2400, 32'hFFFF_FFFF);
+    check_error(1'b0, 16'h3FFC, '0, 4'h0, 1'b1);
+    check_error(1'b0, 16'h8000, '0, 4'h0, 1'b1);
+    check_error(1'b1, 16'hC100, 32'h0000_07FF);
+    check_reg(lane_reg(0, CTRL), 32'h0);
+    check_reg(lane_reg(1, PHASE), 32'h0);
+    check_reg(SJ_FREQ, 32'h99BB_33DD);
+
+    // jitter table, idle and armed
+    write_reg(16'h2004, 32'hCAFE_F00D);
+    write_reg(16'h23FC, 32'h1357_9BDF);
+    check_reg(16'h2004, 32'hCAFE_F00D);
+    check_reg(16'h23FC, 32'h1357_9BDF);
+    write_reg(lane_reg(0, CTRL), 32'h1);
+    write_reg(lane_reg(2, CTRL), 32'h1);
+    write_reg(lane_reg(6, CTRL), 32'h0);
+    arm(8'hFF);
+    check_reg(ARM, 32'h05);
+    check_error(1'b1, 16'h2004, 32'h1111_2222);
+    check_error(1'b0, 16'h2004);
+    check_reg(STATUS, 32'h0000_0503, 32'hFFFF_FF1F);
+    check_reg(lane_reg(0, LSTATUS), 32'h9);
+    check_reg(lane_reg(1, LSTATUS), 32'h0);
+    go_idle();
+    check_reg(ARM, 32'h0);
+    check_reg(STATUS, 32'h0);
+    check_reg(16'h2004, 32'hCAFE_F00D);
+
+    // pattern memory
+    address = 16'h4000 + 16'h800 * 3 + 16'h28;
+    write_reg(address,     32'h0123_4567);
+    write_reg(address + 4, 32'h89AB_CDEF);
+    check_reg(address,     32'h0123_4567);
+    check_reg(address + 4, 32'h89AB_CDEF);
+    check_error(1'b1, address,     32'hFFFF_FFFF, 4'h3);
+    check_error(1'b1, address + 4, 32'hFFFF_FFFF, 4'hE);
+    check_reg(address,     32'h0123_4567);
+    check_reg(address + 4, 32'h89AB_CDEF);
+
+    address = 16'h4000 + 16'h800 * 7 + 16'h7F8;
+    read_reg(address, low_word);
+    write_reg(address, ~low_word);
+    check_reg(address, low_word);
+    write_reg(address + 4, 32'h5A5A_0F0F);
+    check_reg(address, ~low_word);
+    check_reg(address + 4, 32'h5A5A_0F0F);
+    check_reg(16'h4000 + 16'h800 * 3 + 16'h28, 32'h0123_4567);
+  endtask
+
+  // The access under way is dropped, and the one started in the first cycle
+  // after the APB reset must end normally.
+  task automatic apb_reset_during(bit write, logic [15:0] address, logic [31:0] data,
+                                  logic [15:0] next_address, logic [31:0] next_expected);
+    logic [31:0] rdata;
+    bit          error;
+    bit          dropped;
+
+    fork
+      apb_access(write, address, data, 4'hF, rdata, error, dropped);
+      begin
+        @(posedge penable);
+        @(posedge apb_clk);
+        #2;
+        // The APB side resets synchronously behind a two-flop synchronizer, so
+        // PREADY is judged from the third apb_clk edge of the reset.
+        apb_presetn = 1'b0;
+        repeat (3) @(posedge apb_clk);
+        repeat (3) begin
+          @(negedge apb_clk);
+          if (apb_pready !== 1'b0)
+            fail("PREADY high during APB reset");
+        end
+        @(posedge apb_clk);
+        #2;
+        apb_presetn = 1'b1;
+      end
+    join
+    if (!dropped)
+      fail("access ended normally across an APB reset");
+
+    #1;
+    apb_access(1'b0, next_address, '0, 4'h0, rdata, error, dropped, 1'b1);
+    if (error || dropped)
+      fail("first access after the APB reset ended with PSLVERR");
+    else if (rdata !== next_expected)
+      fail($sformatf("first read after the APB reset: %h, expected %h", rdata, next_expected));
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+
+    set_trigger_source(0);
+    run_case("long", 1'b1);
+    check_reg(ID, ID_VALUE);
+    apb_reset_during(1'b0, SSC_SLOPE, '0, SSC_SLOPE, 32'h8000);
+    if (stat_out[2] !== 1'b1)
+      fail("APB reset stopped the run");
+    wait_window();
+    check_words_seen(case_mask, case_words);
+
+    stop();
+    arm(case_mask);
+    wait_ready();
+    trigger_command();
+    apb_reset_during(1'b1, SJ_FREQ, 32'h0012_3400, ID, ID_VALUE);
+    read_reg(SJ_FREQ, value);
+    if (value !== 32'h0 && value !== 32'h0012_3400)
+      fail($sformatf("SJ_FREQ %h after a dropped write", value));
+    shadow[SJ_FREQ >> 2] = value;
+    wait_cycles(40);
+    #3;
+    apb_presetn = 1'b0;
+    wait_cycles(30);
+    apb_presetn = 1'b1;
+    check_reg(lane_reg(2, CTRL), shadow[lane_reg(2, CTRL) >> 2]);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    stop();
+  endtask
+
+  task automatic pad_accesses();
+    while (apb_count % 2 != parity)
+      check_reg(ID, ID_VALUE);
+    $display("%0d accesses before the core reset", apb_count);
+  endtask
+
+  task automatic core_reset_begin();
+    #0.3;
+    core_rst_n = 1'b0;
+    expect_none_all();
+    wait_cycles(12);
+    shadow_reset();
+    expect_idle_all();
+    running = 1'b0;
+    wait_cycles(4);
+    outputs_quiet = 1'b1;
+  endtask
+
+  task automatic check_after_core_reset();
+    check_reg(SSC_PEAK,  32'h147AE);
+    check_reg(SSC_SLOPE, 32'h4B3);
+    check_reg(SEQ_CTRL,  32'h0);
+    check_reg(ARM,       32'h0);
+    check_reg(STATUS,    32'h0);
+    check_reg(lane_reg(1, CTRL),  32'h0);
+    check_reg(lane_reg(6, CTRL),  32'h0);
+    check_reg(lane_reg(6, LEVEL), 32'h2020);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    logic [15:0] address;
+    bit          error;
+    bit          dropped;
+    bit          pending_error;
+    bit          pending_dropped;
+    bit          pending_done;
+    int          pending_end;
+    int          release_cycle;
+
+    set_trigger_source(1);
+    address   = 16'h4000 + 16'h800 * 4 + 16'h38;
+    low_word  = 32'h0BAD_CAFE;
+    high_word = 32'hFEED_1234;
+    write_reg(address,     low_word);
+    write_reg(address + 4, high_word);
+    run_case("long", 1'b1);
+    pad_accesses();
+    wait_cycles(30);
+
+    // reset in mid-traffic, accesses during it end at once
+    core_reset_begin();
+    apb_access(1'b0, ID, '0, 4'h0, rdata, error, dropped);
+    if (dropped || error !== 1'b1)
+      fail("read during core reset ended without PSLVERR");
+    apb_access(1'b1, SSC_SLOPE, 32'h0000_0777, 4'hF, rdata, error, dropped);
+    if (dropped || error !== 1'b1)
+      fail("write during core reset ended without PSLVERR");
+    wait_cycles(20);
+
+    // access in the first cycle after the reset: normal, or PSLVERR and no effect
+    @(posedge apb_clk);
+    #3;
+    outputs_quiet = 1'b0;
+    core_rst_n    = 1'b1;
+    #1;
+    apb_access(1'b1, SJ_FREQ, 32'h00AB_CDEF, 4'hF, rdata, error, dropped, 1'b1);
+    if (dropped)
+      fail("first access after the core reset was dropped");
+    if (!error)
+      shadow[SJ_FREQ >> 2] = 32'h00AB_CDEF;
+    $display("first access after the core reset: PSLVERR %0d", error);
+    check_reg(SJ_FREQ, shadow[SJ_FREQ >> 2]);
+    check_after_core_reset();
+    check_reg(address,     low_word);
+    check_reg(address + 4, high_word);
+
+    set_trigger_source(2);
+    run_case("after_reset", 1'b0);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+
+    // reset with an access under way: PSLVERR after the reset, not replayed
+    pad_accesses();
+    pending_done = 1'b0;
+    fork
+      begin
+        apb_access(1'b1, SSC_PEAK, 32'h0000_1111, 4'hF, rdata, pending_error, pending_dropped);
+        pending_end  = cyc;
+        pending_done = 1'b1;
+      end
+    join_none
+    @(posedge psel);
+    #11;
+    core_reset_begin();
+    wait_cycles(60);
+    outputs_quiet = 1'b0;
+    core_rst_n    = 1'b1;
+    release_cycle = cyc;
+    wait (pending_done);
+    if (pending_dropped || pending_error !== 1'b1)
+      fail("access pending at the core reset ended without PSLVERR");
+    else if (pending_end <= release_cycle)
+      fail($sformatf("pending access ended at cycle %0d, before the reset ended at %0d",
+                     pending_end, release_cycle));
+    check_reg(SSC_PEAK, 32'h147AE);
+    check_after_core_reset();
+    wait_cycles(40);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  initial begin
+    #0.01;
+    $display("test %s, core period %0.6f ns, apb phase %0.2f ns", test, period_ns, apb_phase_ns);
+    power_up();
+    case (test)
+      "workload":   test_workload();
+      "prbs":       test_prbs();
+      "patterns":   test_patterns();
+      "collide":    test_collide();
+      "ssc":        test_ssc();
+      "gating":     test_gating();
+      "trigger":    test_trigger();
+      "regs":       test_regs();
+      "apb_reset":  test_apb_reset();
+      "core_reset": test_core_reset();
+      default:      fail({"unknown test ", test});
+    endcase
+    wait_cycles(20);
+    finish();
+  end
+
+endmodule
