@@ -109,7 +109,8 @@ Offset   Name         Access  Reset         Fields
 A write to ``ARM`` arms the lanes of ``wdata[7:0]`` whose ``CTRL.enable`` is set,
 stops every other lane, clears the early and underflow flags, and enters the
 armed state, even while running. A mask of zero returns the sequencer to
-idle. ``CMD.stop`` stops every lane and clears the armed set.
+idle. ``CMD.stop`` stops every lane and clears the armed set. A ``CMD`` write with
+both bits set stops, and its trigger is ignored.
 
 2.3 Lane registers
 ------------------
