@@ -1,0 +1,53 @@
+# ============================================================================
+# hold_share.tcl : hold-buffer share of standard-cell area
+# ============================================================================
+#
+# CHECK_ODB=<database> openroad -exit -no_init scripts/hold_share.tcl
+
+set limit 8.0
+
+if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
+  puts "FAIL  hold_share             no database (set CHECK_ODB)"
+  exit 1
+}
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+# Repair names its hold buffers hold*, and any delay cell counts wherever it
+# is used. Macros, taps, fill and decap are no standard-cell area.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set delay_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || ![string match CORE* [$master getType]]} continue
+  if {[regexp {^(TAPCELL|FILLER|FILL|DECAP)} $name]} continue
+
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  set delay [regexp {^(HB[0-9]|DLY|DEL)} $name]
+  if {$delay || [string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+    if {$delay} { incr delay_count }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$cell_area <= 0} {
+  puts "FAIL  hold_share             [$block getName] has no standard cells"
+  exit 1
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+set passed [expr {$share <= $limit}]
+puts [format "%-4s  hold_share             %s: %.2f%% (%d cells, %d delay cells, %.1f of %.1f um2, limit %.0f%%)" \
+  [expr {$passed ? "PASS" : "FAIL"}] [$block getName] $share $hold_count $delay_count \
+  $hold_area $cell_area $limit]
+exit [expr {!$passed}]
