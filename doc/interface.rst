@@ -36,11 +36,11 @@ Port                       Dir    Clock       Function
 ``dac_code0[191:0]`` - 7   out    lane_clkN   DAC words, sample i in bits 6i+5:6i
 ``scan_en``                in     -           scan shift enable
 ``scan_mode``              in     -           scan test mode
-``scan_in[139:0]``         in     scan_clk    chain inputs
-``scan_out[139:0]``        out    scan_clk    chain outputs, constant while scan_en is low
+``scan_in[175:0]``         in     scan_clk    chain inputs
+``scan_out[175:0]``        out    scan_clk    chain outputs, constant while scan_en is low
 =========================  =====  ==========  =====================================================
 
-Chain ports 16L to 16L+15 belong to lane L, and ports 128 to 139 to the top's
+Chain ports 20L to 20L+19 belong to lane L, and ports 160 to 175 to the top's
 own flops.
 
 The markers and status bits are listed in the following table. Each is driven
@@ -221,8 +221,8 @@ Port                       Dir    Clock       Function
 ``sts_underflow``          out    core_clk    underflow since the last arm
 ``scan_en``                in     -           scan shift enable
 ``scan_mode``              in     -           scan test mode, holds the clock gate open
-``scan_in[15:0]``          in     scan_clk    chain inputs
-``scan_out[15:0]``         out    scan_clk    chain outputs
+``scan_in[19:0]``          in     scan_clk    chain inputs
+``scan_out[19:0]``         out    scan_clk    chain outputs
 ``lane_clk``               in     -           lane word clock
 ``dac_code[191:0]``        out    lane_clk    DAC word
 =========================  =====  ==========  =====================================================

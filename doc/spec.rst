@@ -434,8 +434,13 @@ drops add. Each 256 x 64 memory is counted at 2.0 mW and the 256 x 32 at
 Every flop is scanned, except the first stage of each synchronizer and the
 reset synchronizers, which are listed with their reason. Chains hold at most
 350 flops and never mix clock trees, so no lockup latch is needed.
-Falling-edge flops lead their chains. A lane has 16 chain ports and the top
-12 of its own, so the top has 140 ``scan_in`` and ``scan_out`` ports. In shift
+Falling-edge flops lead their chains. A lane has 5,502 flops. 217 of them
+are on core_clk (the 152-flop falling-edge rank and 65 read-data capture
+flops), so the lane needs one core_clk chain and 16 lane_clk chains at 350
+flops. It has 20 chain ports, which leaves room for growth. The top has
+4,571 flops, nearly all on core_clk, so it needs 14 core_clk chains and one
+apb_clk chain, and has 16 ports of its own. The top has 176 ``scan_in`` and
+``scan_out`` ports. In shift
 mode ``scan_clk`` is created on every clock port. Sign-off's shift mode holds
 the flops' scan-enable pins at 1 and leaves the clock gates' test enables
 free, so that scan_clk reaches every flop behind the lane clock gate.

@@ -23,8 +23,8 @@ module spg_lane #(
   output logic         sts_underflow,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out,
   input  logic         lane_clk,
   output logic [191:0] dac_code
 );

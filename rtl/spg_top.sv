@@ -38,8 +38,8 @@ module spg_top (
   output logic [191:0]   dac_code7,
   input  logic           scan_en,
   input  logic           scan_mode,
-  input  logic [139:0]   scan_in,
-  output logic [139:0]   scan_out
+  input  logic [175:0]   scan_in,
+  output logic [175:0]   scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -402,7 +402,7 @@ module spg_top (
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
-  logic [7:0][15:0] lane_scan_out;
+  logic [7:0][19:0] lane_scan_out;
 
   spg_lane u_lane0 (
     .core_clk      (core_clk),
@@ -423,7 +423,7 @@ module spg_top (
     .sts_underflow (lane_underflow[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[15:0]),
+    .scan_in       (scan_in[19:0]),
     .scan_out      (lane_scan_out[0]),
     .lane_clk      (lane_clk0),
     .dac_code      (dac_code0)
@@ -448,7 +448,7 @@ module spg_top (
     .sts_underflow (lane_underflow[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[31:16]),
+    .scan_in       (scan_in[39:20]),
     .scan_out      (lane_scan_out[1]),
     .lane_clk      (lane_clk1),
     .dac_code      (dac_code1)
@@ -473,7 +473,7 @@ module spg_top (
     .sts_underflow (lane_underflow[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[47:32]),
+    .scan_in       (scan_in[59:40]),
     .scan_out      (lane_scan_out[2]),
     .lane_clk      (lane_clk2),
     .dac_code      (dac_code2)
@@ -498,7 +498,7 @@ module spg_top (
     .sts_underflow (lane_underflow[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[63:48]),
+    .scan_in       (scan_in[79:60]),
     .scan_out      (lane_scan_out[3]),
     .lane_clk      (lane_clk3),
     .dac_code      (dac_code3)
@@ -523,7 +523,7 @@ module spg_top (
     .sts_underflow (lane_underflow[4]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[79:64]),
+    .scan_in       (scan_in[99:80]),
     .scan_out      (lane_scan_out[4]),
     .lane_clk      (lane_clk4),
     .dac_code      (dac_code4)
@@ -548,7 +548,7 @@ module spg_top (
     .sts_underflow (lane_underflow[5]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[95:80]),
+    .scan_in       (scan_in[119:100]),
     .scan_out      (lane_scan_out[5]),
     .lane_clk      (lane_clk5),
     .dac_code      (dac_code5)
@@ -573,7 +573,7 @@ module spg_top (
     .sts_underflow (lane_underflow[6]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[111:96]),
+    .scan_in       (scan_in[139:120]),
     .scan_out      (lane_scan_out[6]),
     .lane_clk      (lane_clk6),
     .dac_code      (dac_code6)
@@ -598,7 +598,7 @@ module spg_top (
     .sts_underflow (lane_underflow[7]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[127:112]),
+    .scan_in       (scan_in[159:140]),
     .scan_out      (lane_scan_out[7]),
     .lane_clk      (lane_clk7),
     .dac_code      (dac_code7)
@@ -614,11 +614,11 @@ module spg_top (
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      scan_out[16*lane +: 16] = lane_scan_out[lane] & {16{scan_en}};
+      scan_out[20*lane +: 20] = lane_scan_out[lane] & {20{scan_en}};
     end
-    scan_out[139:128] = '0;
+    scan_out[175:160] = '0;
   end
 
-  assign unused_inputs = ^{apb_penable, apb_paddr[1:0], apb_pprot, scan_in[139:128]};
+  assign unused_inputs = ^{apb_penable, apb_paddr[1:0], apb_pprot, scan_in[175:160]};
 
 endmodule

@@ -38,3 +38,37 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# ------------------------------------------------------------------------------
+# Port budgets, derived from the top's placement (integration notes 3)
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["rst_n", "cfg_*", "ctl_*", "mod_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["pm_rdata*", "pm_rvalid"]
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+
+[[timing.port]]
+name      = ["pm_credit", "sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["dac_*"]
+modes     = ["func"]
+output_ns = [-0.025, 0.400]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -57,7 +57,7 @@ module spg_reset_tb;
   wire          apb_pslverr;
   wire  [3:0]   mark_out;
   wire  [7:0]   stat_out;
-  wire  [139:0] scan_out;
+  wire  [175:0] scan_out;
   wire  [191:0] dac [LANES];
 
   spg_top dut (
@@ -307,7 +307,7 @@ module spg_lane_reset_tb;
   wire          sts_ready;
   wire          sts_running;
   wire          sts_underflow;
-  wire  [15:0]  scan_out;
+  wire  [19:0]  scan_out;
   wire  [191:0] dac_code;
 
   spg_lane dut (
@@ -329,7 +329,7 @@ module spg_lane_reset_tb;
     .sts_underflow (sts_underflow),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (16'd0),
+    .scan_in       (20'd0),
     .scan_out      (scan_out),
     .lane_clk      (lane_clk),
     .dac_code      (dac_code)

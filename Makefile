@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile : physical flow of spg_lane and spg_top
+# ============================================================================
+
+SHELL      := /bin/bash
+ROOT       := $(abspath .)
+BUILD      := $(ROOT)/build/flow
+NUM_CORES  := 4
+FLOW_HOME  ?= /opt/orfs/flow
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and
+# DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+orfs = flock $(BUILD)/.$(1).lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+         WORK_HOME=$(BUILD)/$(1) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(DONT_USE)'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+export TMPDIR := /tmp
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the hash of its inputs changes, not their dates.
+# stamp(file, inputs) rewrites file only when the hash differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).$$$$; \
+	 if cmp -s $(1).$$$$ $(1); then rm -f $(1).$$$$; else mv $(1).$$$$ $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+LANE_RTL  := $(addprefix rtl/, spg_clock_gate.sv spg_lane_if.sv spg_pattern_gen.sv \
+               spg_phase_gen.sv spg_bit_slip.sv spg_fir.sv spg_interp.sv spg_lane.sv)
+TOP_RTL   := $(addprefix rtl/, spg_sync.sv spg_reset_sync.sv spg_pattern_ram.sv \
+               spg_jitter_ram.sv spg_apb.sv spg_reg_bridge.sv spg_regs.sv spg_ssc.sv \
+               spg_jitter.sv spg_sequencer.sv spg_pattern_ctrl.sv spg_top.sv)
+LANE_SDC  := constraints/spg_lane_flow.sdc constraints/spg_common.tcl
+TOP_SDC   := constraints/spg_top_flow.sdc constraints/spg_common.tcl
+
+$(BUILD)/spg_lane/stamps/synth.sha: FORCE
+	$(call stamp,$@,$(LANE_RTL) $(LANE_SDC) flow/spg_lane/config.mk flow/common/scan_swap.tcl)
+$(BUILD)/spg_lane/stamps/floorplan.sha: FORCE
+	$(call stamp,$@,flow/spg_lane/pdn.tcl)
+$(BUILD)/spg_lane/stamps/place.sha: FORCE
+	$(call stamp,$@,flow/spg_lane/pins.tcl)
+$(BUILD)/spg_lane/stamps/views.sha: FORCE
+	$(call stamp,$@,flow/common/views.tcl)
+
+$(BUILD)/spg_top/stamps/synth.sha: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) flow/spg_top/config.mk flow/common/scan_swap.tcl)
+$(BUILD)/spg_top/stamps/floorplan.sha: FORCE
+	$(call stamp,$@,flow/spg_top/size.tcl flow/spg_top/macros.tcl flow/spg_top/pdn.tcl flow/spg_top/pins.tcl)
+$(BUILD)/spg_top/stamps/place.sha: FORCE
+	$(call stamp,$@,flow/spg_top/pins.tcl)
+
+# The checker must fail the recipe, so the run's pipe keeps its exit status
+CHECK = SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' CHECK_PRE_TCL=$(CHECK_PRE_TCL) \
+        RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-timing
+
+lane-synth:     $(BUILD)/spg_lane/synth.done
+lane-floorplan: $(BUILD)/spg_lane/floorplan.done
+lane-place:     $(BUILD)/spg_lane/place.done
+lane-views:     $(BUILD)/spg_lane/views.done
+
+$(BUILD)/spg_lane/synth.done: $(BUILD)/spg_lane/stamps/synth.sha
+	$(call orfs,spg_lane) clean_synth
+	$(call orfs,spg_lane) synth
+	touch $@
+
+$(BUILD)/spg_lane/floorplan.done: $(BUILD)/spg_lane/synth.done $(BUILD)/spg_lane/stamps/floorplan.sha
+	$(call orfs,spg_lane) do-floorplan
+	touch $@
+
+$(BUILD)/spg_lane/place.done: $(BUILD)/spg_lane/floorplan.done $(BUILD)/spg_lane/stamps/place.sha
+	$(call orfs,spg_lane) do-place
+	touch $@
+
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output
+view = CORNER=$(1) VIEW_NAME=$(2) VIEW_STAGE=3_place RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)
+
+$(BUILD)/spg_lane/views.done: $(BUILD)/spg_lane/place.done $(BUILD)/spg_lane/stamps/views.sha
+	$(call orfs,spg_lane) run $(call view,WC,slow)
+	$(call orfs,spg_lane) run $(call view,TC,typical)
+	$(call orfs,spg_lane) run $(call view,BC,fast)
+	touch $@
+
+lane-check: $(BUILD)/spg_lane/place.done
+	$(call orfs,spg_lane) run $(CHECK) CHECK_ODB=$(call results,spg_lane)/3_place.odb
+
+lane-timing: $(BUILD)/spg_lane/place.done
+	$(call orfs,spg_lane) run TIMING_ODB=$(call results,spg_lane)/3_place.odb \
+	  RUN_SCRIPT=$(ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+.PHONY: top-synth top-floorplan top-place top-check top-timing
+
+top-synth:     $(BUILD)/spg_top/synth.done
+top-floorplan: $(BUILD)/spg_top/floorplan.done
+top-place:     $(BUILD)/spg_top/place.done
+
+$(BUILD)/spg_top/synth.done: $(BUILD)/spg_top/stamps/synth.sha $(BUILD)/spg_lane/views.done
+	$(call orfs,spg_top) clean_synth
+	$(call orfs,spg_top) synth
+	touch $@
+
+# Die and macro sites follow the lane view and the top's own cell area
+$(BUILD)/spg_top/floorplan.done: $(BUILD)/spg_top/synth.done $(BUILD)/spg_top/stamps/floorplan.sha
+	$(call orfs,spg_top) run RUN_SCRIPT=$(ROOT)/flow/spg_top/size.tcl RUN_LOG_NAME_STEM=size
+	$(call orfs,spg_top) do-floorplan
+	touch $@
+
+$(BUILD)/spg_top/place.done: $(BUILD)/spg_top/floorplan.done $(BUILD)/spg_top/stamps/place.sha
+	$(call orfs,spg_top) do-place
+	touch $@
+
+top-check: $(BUILD)/spg_top/floorplan.done
+	$(call orfs,spg_top) run $(CHECK) CHECK_ODB=$(call results,spg_top)/2_floorplan.odb
+
+top-timing: $(BUILD)/spg_top/place.done
+	$(call orfs,spg_top) run TIMING_ODB=$(call results,spg_top)/3_place.odb \
+	  RUN_SCRIPT=$(ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci-flow clean-flow
+
+ci-flow: lane-check lane-timing top-check top-timing
+
+clean-flow:
+	rm -rf $(BUILD)/spg_lane $(BUILD)/spg_top

@@ -1,0 +1,64 @@
+# ============================================================================
+# config.mk : ORFS settings of the top level
+# ============================================================================
+
+export DESIGN_NAME     = spg_top
+export DESIGN_NICKNAME = spg_top
+export PLATFORM        = asap7
+
+SPG_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_DIR   = $(SPG_ROOT)/flow/spg_top
+LANE_VIEW = $(SPG_ROOT)/build/flow/spg_lane/views
+
+# The lane is read as the port stub written with its views
+export VERILOG_FILES = $(LANE_VIEW)/spg_lane_stub.v $(addprefix $(SPG_ROOT)/rtl/, \
+  spg_sync.sv spg_reset_sync.sv spg_pattern_ram.sv spg_jitter_ram.sv \
+  spg_apb.sv spg_reg_bridge.sv spg_regs.sv spg_ssc.sv spg_jitter.sv \
+  spg_sequencer.sv spg_pattern_ctrl.sv spg_top.sv)
+export SDC_FILE      = $(SPG_ROOT)/constraints/spg_top_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The lanes come from the placed lane's abstract for now
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(wildcard $(LANE_VIEW)/spg_lane.lef)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(wildcard $(LANE_VIEW)/spg_lane_slow.lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 800
+
+export SCAN_EXCLUDE   = *sync_first* *reset_first* *reset_second*
+export POST_SYNTH_TCL = $(SPG_ROOT)/flow/common/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die, core and macro sites come from the sizing step, which reads the lane
+# view and the scan netlist's cell area
+-include $(WORK_HOME)/floorplan.mk
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACE_HALO    = 2 2
+export PRE_MACRO_PLACE_TCL = $(TOP_DIR)/macros.tcl
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_DIR)/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export PLACE_DENSITY        = 0.72

@@ -1,0 +1,108 @@
+# ============================================================================
+# macros.tcl : lane, SRAM sites and row cut-outs of the top
+# ============================================================================
+
+set block [ord::get_db_block]
+proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc um  {value} { ord::dbu_to_microns $value }
+
+set lane_y     $::env(SPG_LANE_Y)
+set ram_offset $::env(SPG_RAM_OFFSET)
+set halo       2.16
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Lanes are upright and unmirrored, in DAC-slice order west to east
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane([0-7])$} [$inst getName] -> lane]} continue
+  $inst setOrient R0
+  $inst setLocation [dbu [lindex $::env(SPG_LANE_X) $lane]] [dbu $lane_y]
+  $inst setPlacementStatus LOCKED
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Each column stacks its pair's memories upright with the pins facing west,
+# the even lane's at the bottom. The jitter memory stands at the foot of the
+# spine.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^g_memory\\?\[([0-7])\\?\]\.} $name -> lane]} {
+    set x [expr {[lindex $::env(SPG_COLUMN_X) [expr {$lane / 2}]] + $ram_offset}]
+    set y [expr {$lane_y + ($lane % 2) * ([um [[$inst getMaster] getHeight]] + $halo)}]
+  } elseif {[string match u_jitter_ram.* $name]} {
+    set x [expr {$::env(SPG_SPINE_X) + $ram_offset}]
+    set y $lane_y
+  } else {
+    continue
+  }
+  $inst setOrient R0
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus LOCKED
+}
+
+# ----------------------------------------------------------------------------
+# Row cut-outs
+# ----------------------------------------------------------------------------
+# Rows stay only where the top's own cells belong: the spine, the north end
+# and the buffer strip of each column, and the DAC rows along the south edge.
+proc remove_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] || [$box yMax] <= [dbu $y0] || [$box yMin] >= [dbu $y1]} continue
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set keep_west [expr {max(0, ([dbu $x0] - $origin_x) / $pitch)}]
+    set east_x    [expr {$origin_x + int(ceil(double([dbu $x1] - $origin_x) / $pitch)) * $pitch}]
+    set keep_east [expr {max(0, ([$box xMax] - $east_x) / $pitch)}]
+    odb::dbRow_destroy $row
+    if {$keep_west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $keep_west $pitch
+    }
+    if {$keep_east > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL $keep_east $pitch
+    }
+  }
+}
+
+set core     [$block getCoreArea]
+set core_top [um [$core yMax]]
+set lane     [[[ord::get_db] findMaster spg_lane] getHeight]
+
+# Keep-out of 2 um around every lane and SRAM
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  remove_rows [expr {[um [$box xMin]] - 2}] [expr {[um [$box yMin]] - 2}] \
+              [expr {[um [$box xMax]] + 2}] [expr {[um [$box yMax]] + 2}]
+}
+
+# Plain channels between lane pairs
+foreach x $::env(SPG_CHANNEL_X) {
+  remove_rows $x 0 [expr {$x + $::env(SPG_CHANNEL)}] $core_top
+}
+
+# Routing strip above the lanes
+foreach x $::env(SPG_LANE_X) {
+  remove_rows $x [expr {$lane_y + [um $lane]}] [expr {$x + [um [[[ord::get_db] findMaster spg_lane] getWidth]]}] $core_top
+}
+
+# Between each SRAM stack and the row block at the column's north end
+set stack_top [expr {$lane_y + 2 * [um [[[ord::get_db] findMaster fakeram_256x64] getHeight]] + $halo}]
+foreach x $::env(SPG_COLUMN_X) {
+  remove_rows $x $stack_top [expr {$x + $::env(SPG_COLUMN_WIDTH)}] [expr {$core_top - $::env(SPG_COLUMN_ROWS)}]
+}
+
+# ----------------------------------------------------------------------------
+# Macro placer
+# ----------------------------------------------------------------------------
+# The sites above are final. ORFS runs rtl_macro_placer whenever it finds a
+# macro, and the placer finds no solution around 17 fixed macros (MPL-0040),
+# so for this step the search for macros comes back empty.
+proc find_macros {} { return "" }

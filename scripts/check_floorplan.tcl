@@ -1,0 +1,332 @@
+# ============================================================================
+# check_floorplan.tcl : floorplan, pin, macro, scan and layer checks
+# ============================================================================
+
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_ODB
+# naming the database and the flow's settings (DESIGN_NAME, MAX_ROUTING_LAYER,
+# SCAN_EXCLUDE, MACRO_ROWS_HALO_X/Y) in the environment. CHECK_PRE_TCL, when
+# set, is sourced after the database is read.
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set level [$block getName]
+
+if {[info exists ::env(CHECK_PRE_TCL)] && $::env(CHECK_PRE_TCL) ne ""} {
+  source $::env(CHECK_PRE_TCL)
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set targets {
+  spg_lane {utilization 52 top_layer M5 supply_layer M5}
+  spg_top  {utilization 53 top_layer M7 supply_layer M7}
+}
+if {![dict exists $targets $level]} {
+  puts "check_floorplan: no targets for $level"
+  exit 2
+}
+set target [dict get $targets $level]
+
+set failures 0
+proc verdict {item passed detail} {
+  global failures
+  if {!$passed} { incr failures }
+  puts [format "%-4s  %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc um {value} { ord::dbu_to_microns $value }
+
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+puts "check_floorplan: $level, die [format %.3f $width] x [format %.3f $height] um, [file tail $::env(CHECK_ODB)]"
+
+# ----------------------------------------------------------------------------
+# Utilization at floorplan
+# ----------------------------------------------------------------------------
+# Taken from the floorplan database beside the checked one, because
+# placement adds buffers. Cell area (taps left out) over row area.
+set floorplan_odb [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+if {[file exists $floorplan_odb] && [file normalize $floorplan_odb] ne [file normalize $::env(CHECK_ODB)]} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_odb
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+} else {
+  set floorplan_block $block
+}
+
+set cell_area 0.0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$floorplan_block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+set goal [dict get $target utilization]
+verdict utilization [expr {abs($utilization - $goal) <= 1.5}] \
+  [format "%.1f%% of %.0f um2 rows (target %d%% +/- 1.5)" $utilization $row_area $goal]
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+proc side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+    west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}]]
+  set best [lindex $distances 0]
+  set nearest [lindex $distances 1]
+  foreach {name distance} $distances {
+    if {$distance < $nearest} { set best $name; set nearest $distance }
+  }
+  return $best
+}
+
+if {$level eq "spg_lane"} {
+  set sides {
+    south {lane_clk dac_code*}
+    north {core_clk rst_n cfg_* ctl_* mod_* pm_* sts_* scan_*}
+  }
+} else {
+  set sides {
+    south {lane_clk* dac_code*}
+    north {core_clk core_rst_n apb_* trig_in* mark_out* stat_out* scan_*}
+  }
+}
+
+set misplaced {}
+set unplaced  {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set wanted ""
+  dict for {edge patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set wanted $edge }
+    }
+  }
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced $name
+  } elseif {$wanted eq ""} {
+    lappend misplaced "$name (no side given)"
+  } elseif {[side $bterm] ne $wanted} {
+    lappend misplaced "$name ([side $bterm], not $wanted)"
+  }
+}
+verdict pin_sides [expr {![llength $misplaced] && ![llength $unplaced]}] \
+  "[llength $misplaced] misplaced, [llength $unplaced] unplaced [lrange [concat $misplaced $unplaced] 0 4]"
+
+# Signal pins must stay clear of the supply straps on their layer
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      lappend straps [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+set shorted {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      foreach strap $straps {
+        lassign $strap strap_layer x0 y0 x1 y1
+        if {$strap_layer eq $layer && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend shorted [$bterm getName]
+        }
+      }
+    }
+  }
+}
+verdict pin_straps [expr {![llength $shorted]}] "[llength $shorted] pins on a supply strap [lrange $shorted 0 4]"
+
+# DAC bits run west to east in sample order, lane_clk at the centre
+proc pin_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+if {$level eq "spg_lane"} {
+  set out_of_order {}
+  for {set bit 1} {$bit < 192} {incr bit} {
+    if {[pin_x "dac_code\[$bit\]"] <= [pin_x "dac_code\[[expr {$bit - 1}]\]"]} {
+      lappend out_of_order "dac_code\[$bit\]"
+    }
+  }
+  verdict dac_order [expr {![llength $out_of_order]}] \
+    "[llength $out_of_order] bits west of their predecessor [lrange $out_of_order 0 4]"
+
+  set offset [expr {abs([um [pin_x lane_clk]] - $width / 2)}]
+  verdict lane_clk_centre [expr {$offset <= 0.05 * $width}] \
+    [format "%.2f um from the centre (limit %.2f)" $offset [expr {0.05 * $width}]]
+} else {
+  set out_of_order {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set clock [um [pin_x lane_clk$lane]]
+    set lane_inst [$block findInst u_lane$lane]
+    if {$lane_inst eq "NULL"} { lappend out_of_order "u_lane$lane missing"; continue }
+    set box [$lane_inst getBBox]
+    if {$clock < [um [$box xMin]] || $clock > [um [$box xMax]]} {
+      lappend out_of_order "lane_clk$lane not below u_lane$lane"
+    }
+  }
+  verdict lane_pins [expr {![llength $out_of_order]}] "[llength $out_of_order] off [lrange $out_of_order 0 4]"
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set halo_x [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 2}]
+set halo_y [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : 2}]
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+
+set bad_orient {}
+set crowded    {}
+foreach macro $macros {
+  set name   [$macro getName]
+  set master [[$macro getMaster] getName]
+  set orient [$macro getOrient]
+  set allowed [expr {[string match fakeram* $master] ? {R0 MY} : {R0}}]
+  if {$orient ni $allowed || [$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend bad_orient "$name $orient [$macro getPlacementStatus]"
+  }
+
+  # No row may reach into the keep-out around a macro
+  set box [$macro getBBox]
+  set x0 [expr {[um [$box xMin]] - $halo_x + 0.01}]
+  set x1 [expr {[um [$box xMax]] + $halo_x - 0.01}]
+  set y0 [expr {[um [$box yMin]] - $halo_y + 0.01}]
+  set y1 [expr {[um [$box yMax]] + $halo_y - 0.01}]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[um [$rbox xMax]] > $x0 && [um [$rbox xMin]] < $x1 && [um [$rbox yMax]] > $y0 && [um [$rbox yMin]] < $y1} {
+      lappend crowded "$name: [$row getName]"
+      break
+    }
+  }
+}
+if {[llength $macros]} {
+  verdict macro_orientation [expr {![llength $bad_orient]}] \
+    "[llength $macros] macros, [llength $bad_orient] wrong [lrange $bad_orient 0 4]"
+  verdict macro_keepout [expr {![llength $crowded]}] \
+    "halo $halo_x x $halo_y um, [llength $crowded] macros with rows inside [lrange $crowded 0 4]"
+} else {
+  verdict macro_orientation 1 "no macros"
+  verdict macro_keepout 1 "no macros"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+set plain {}
+set kept  0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} { lappend scan_flops $inst; continue }
+  if {![string match DFF* $master]} continue
+  set listed 0
+  foreach pattern $excluded {
+    if {[string match $pattern [$inst getName]]} { set listed 1 }
+  }
+  if {$listed} { incr kept } else { lappend plain "[$inst getName] ($master)" }
+}
+verdict scan_swap [expr {![llength $plain] && [llength $scan_flops]}] \
+  "[llength $scan_flops] scan flops, $kept listed synchronizer flops, [llength $plain] others [lrange $plain 0 4]"
+
+# Chains run from a scan_in port, SI to the previous flop's output
+set next {}
+foreach inst $scan_flops {
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} { dict set next [[$iterm getInst] getName] $inst }
+  }
+}
+set longest 0
+set chains  0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set length 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      incr chains
+      set inst [$iterm getInst]
+      set length 1
+      while {[dict exists $next [$inst getName]] && $length <= 100000} {
+        set inst [dict get $next [$inst getName]]
+        incr length
+      }
+    }
+  }
+  set longest [expr {max($longest, $length)}]
+}
+if {$chains} {
+  verdict scan_chains [expr {$longest <= 350}] "$chains chains, longest $longest flops (limit 350)"
+} else {
+  verdict scan_chains 1 "not stitched yet, no chain to measure (limit 350)"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set tech [ord::get_db_tech]
+set top_layer [dict get $target top_layer]
+set limit [[$tech findLayer $top_layer] getRoutingLevel]
+set setting [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "unset"}]
+
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { lappend high "[$bterm getName] [$layer getName]" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [odb::dbWire_getShapes $wire] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { lappend high "[$net getName] wire [$layer getName]"; break }
+  }
+}
+verdict routing_layers [expr {$setting eq $top_layer && ![llength $high]}] \
+  "MAX_ROUTING_LAYER $setting (want $top_layer), [llength $high] pins or wires above [lrange $high 0 4]"
+
+set supply_layer [dict get $target supply_layer]
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { dict set supply_pins [[$box getTechLayer] getName] 1 }
+  }
+}
+verdict supply_pins [expr {[dict keys $supply_pins] eq [list $supply_layer]}] \
+  "on [expr {[dict size $supply_pins] ? [dict keys $supply_pins] : {no layer}}] (want $supply_layer)"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures items)"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0
