@@ -136,11 +136,35 @@ top-timing: $(BUILD)/spg_top/place.done
 	  RUN_SCRIPT=$(ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 
 # ----------------------------------------------------------------------------
+# Sign-off groups and early sign-off
+# ----------------------------------------------------------------------------
+CI := build/ci
+
+.PHONY: lane-function top-function lane-early top-early
+
+lane-function:
+	@mkdir -p $(CI)
+	signoff run signoff/spg_lane.toml --only lock,design,bench,mutants -j 3 --out $(CI)/lane_function
+
+top-function:
+	@mkdir -p $(CI)
+	signoff run signoff/spg_top.toml --only lock,design,bench,mutants -j 3 --out $(CI)/top_function
+
+lane-early: $(BUILD)/spg_lane/place.done
+	signoff run signoff/spg_lane.toml --early $(call results,spg_lane)/3_place.odb --out $(CI)/lane_early
+
+top-early: $(BUILD)/spg_top/synth.done
+	signoff run signoff/spg_top.toml --early $(call results,spg_top)/1_synth_scan.v --out $(CI)/top_early
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow clean-flow
+# The sign-off groups run beside the flow: make -j3 ci
+.PHONY: ci ci-physical clean-flow
 
-ci-flow: lane-check lane-timing top-check top-timing
+ci: lane-function top-function ci-physical
+
+ci-physical: lane-check lane-timing lane-early top-check top-early
 
 clean-flow:
 	rm -rf $(BUILD)/spg_lane $(BUILD)/spg_top

@@ -13,7 +13,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each fault that could be shown is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification and the test or run that covers it. Findings R1 to R12 come
-from the first review and S1 to S4 from a second reading of the plan.
+from the first review, S1 to S4 from a second reading of the plan, and S5
+from writing the top's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +52,8 @@ from the first review and S1 to S4 from a second reading of the plan.
      - high
      - Gate held open during the lane reset and until the DAC register holds
        the idle code.
-     - bench run ``resets`` (idle code after a core reset in mid-traffic);
-       four-state reset simulation
+     - bench runs ``core_reset`` (idle code after a core reset in
+       mid-traffic); ``scripts/reset_xcheck.sh``
    * - R5
      - Toggle handshake: an odd number of accesses left both toggles at 1, so
        a core reset replayed the last access and an APB reset invented one.
@@ -60,8 +61,9 @@ from the first review and S1 to S4 from a second reading of the plan.
      - Four-phase level handshake, core acts only after seeing the request
        low, APB side drops its request on its reset and on PSLVERR, held
        address and data outside the APB reset (specification 6.3).
-     - bench run ``resets``: each reset alone with odd and even access counts,
-       and an access in the first cycle after each reset
+     - bench runs ``apb_reset`` and ``core_reset`` (``parity`` 0 and 1): each
+       reset alone with odd and even access counts, and an access in the
+       first cycle after each reset
    * - R6
      - Rank 200 ps after the lane sinks left 31 to 35 ps before wire on the
        rank-to-lane paths, not 70 ps.
@@ -115,14 +117,17 @@ from the first review and S1 to S4 from a second reading of the plan.
      - The shift SDC applies the case value to the flops' scan-enable pins
        and leaves the gate's test enable free, and a check fails when a scan
        flop has no scan_clk.
-     - ``constraints/spg_lane_shift.sdc`` and its scan-clock check
+     - ``constraints/spg_scan.tcl``, read by both shift SDCs: it fails when
+       a scan flop gets no scan_clk edge (5,669 flops failed with the gate's
+       test enable held at 1)
    * - S2
      - A core reset of a few core cycles inside one APB cycle cleared the
        acknowledge, the APB side never saw the reset, and both sides waited.
      - high
      - The core answers a request that is high when it leaves reset with an
        error acknowledge, so the access ends with PSLVERR.
-     - bench run ``resets``: a short core reset during a pending access
+     - bench run ``core_reset``: a core reset shorter than one apb_clk period
+       during a pending access
    * - S3
      - An SJ offset added to the step is integrated by the accumulator, so a
        0.1 UI sine at 1 MHz moved edges by 573 UI.
@@ -130,7 +135,7 @@ from the first review and S1 to S4 from a second reading of the plan.
      - Table points are displacements. The engine broadcasts the per-sample
        change, exact in units of 2^-24 UI, so a period sums to zero
        (specification 4.2).
-     - model check of a full table period; bench run ``workload`` with SJ on
+     - bench runs ``workload`` and ``ssc`` with SJ on, against the model
    * - S4
      - Insertion delays of 350 and 595 ps left no room for the marker and DAC
        output budgets.
@@ -138,4 +143,17 @@ from the first review and S1 to S4 from a second reading of the plan.
      - Tree targets derived from the output budgets: lane_clk about 290 ps,
        marker and status registers at most 300 ps, rank about 390 ps
        (specification 8.1).
-     - port timing after the clock tree (not built yet)
+     - ``scripts/clock_tree.tcl`` and port timing after the clock tree (not
+       built yet)
+   * - S5
+     - The top times each DAC output against its lane_clk, but no top
+       register is clocked by a lane_clk, so the output delay has no
+       reference pin. Launch is then expected to take the 160 ps end of the
+       source window and capture the 40 ps end, which leaves 387 ps instead
+       of 507 ps for the lane tree, clock-to-output and wire. A 290 ps lane
+       tree would not fit. Not yet confirmed on a built tree.
+     - high
+     - Open. Either the lane tree is held to about 170 ps, or the DAC outputs
+       are timed against a lane register reference. To be settled with the
+       clock trees.
+     - port timing of the top after the clock tree (not built yet)
