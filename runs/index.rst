@@ -1,0 +1,32 @@
+.. ============================================================================
+.. index.rst : table of flow runs
+.. ============================================================================
+
+============
+Flow runs
+============
+
+1. Table
+========
+
+Every run that reached a stage is listed in the following table. Timing is
+setup at the SS corner with 5% OCV and 27 ps uncertainty, from the flow's SDC
+on the placed database with estimated parasitics. Overflow and DRC counts
+start at global routing, which no run has reached yet.
+
+=====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
+Run    Level     Stage      RTL / flow         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Area (um2)
+=====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
+R01    spg_lane  placement  4 taps, 5691ee4    -97.2     -6,757.9    -       -         -      6,699
+R02    spg_lane  placement  3 taps, e4ee7bb    -6.2      -39.5       -       -         -      5,641
+R03    spg_top   global     c7d7226            diverged  -           -       -         -      -
+=====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
+
+Hold is not judged before the clock tree. R01 and R02 ran with the flow
+scripts that c7d7226 committed, before their comments were edited.
+
+2. Records
+==========
+
+The records of the runs that decided something are ``r01_lane_taps.rst``,
+``r03_top_divergence.rst`` and the ones that follow them.
