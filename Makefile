@@ -168,3 +168,8 @@ ci-physical: lane-check lane-timing lane-early top-check top-early
 
 clean-flow:
 	rm -rf $(BUILD)/spg_lane $(BUILD)/spg_top
+
+# ----------------------------------------------------------------------------
+# Lane back end
+# ----------------------------------------------------------------------------
+-include flow/spg_lane/backend.mk
