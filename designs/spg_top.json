@@ -108,7 +108,8 @@
       "+test=regs +apb_phase_ns=1.3",
       "+test=apb_reset +apb_phase_ns=6.4",
       "+test=core_reset +parity=1 +apb_phase_ns=2.2",
-      "+test=core_reset +parity=0 +apb_phase_ns=8.8"
+      "+test=core_reset +parity=0 +apb_phase_ns=8.8",
+      "+test=underflow +apb_phase_ns=7.1"
     ]
   },
   "spec": "doc/spec.rst",

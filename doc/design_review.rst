@@ -126,8 +126,10 @@ from writing the top's constraints.
      - high
      - The core answers a request that is high when it leaves reset with an
        error acknowledge, so the access ends with PSLVERR.
-     - bench run ``core_reset``: a core reset shorter than one apb_clk period
-       during a pending access
+     - bench runs ``core_reset``: core resets of 4.4 ns during a pending
+       access, with the request in the core synchronizer and with the
+       acknowledge raised but not yet seen; the access ends with PSLVERR
+       within 100 core cycles
    * - S3
      - An SJ offset added to the step is integrated by the accumulator, so a
        0.1 UI sine at 1 MHz moved edges by 573 UI.

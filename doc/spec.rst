@@ -126,6 +126,10 @@ sticky underflow flag. The DAC codes are then not specified until the next
 arm. The lane's 8-word prefetch buffer and its credit round trip carry a PAM3
 memory pattern at steps up to 0.72 UI (0.72 words a cycle), which covers
 25.6 GBd with its SSC and a small SJ. NRZ memory patterns need half that.
+The buffer keeps at least three words at 0.75 UI, so an armed memory source
+does not fall behind at any step. A running lane whose source is changed to
+the memory has no prefetched words and no credits, and sets the underflow
+flag.
 
 3. Pattern sources
 ==================

@@ -165,40 +165,57 @@ def case_long(taps_count):
     return build("long", lanes, 256, taps_count, slope=0x8000)
 
 
+# Slots differ mainly in CTRL and SEED, which keeps the rewrites of a rotation
+# short.
 def case_prbs_a(taps_count):
-    lanes = {index: Lane(ctrl=ctrl_word(order=index)) for index in range(6)}
-    lanes[2].seed  = 0x5A5
-    lanes[4].seed  = 0x2AAAAA
-    lanes[5].taps0 = taps(-3, 24, -6)
-    lanes[6] = Lane(ctrl=ctrl_word(pam3=1, order=0), rate=RATE_PAM3)
-    lanes[7] = Lane(ctrl=ctrl_word(pam3=1, order=1), rate=RATE_PAM3,
-                    taps0=taps(-2, 20, -4))
-    return build("prbs_a", lanes, 64, taps_count)
+    seeds = [0x7FFFFFFF, 0x1B3, 0x5A5, 0x48000, 0x55, 0x7FFFFFFF, 0x6D1, 0x3C3C]
+    lanes = {index: Lane(ctrl=ctrl_word(source=3 if index in (4, 7) else 0,
+                                        order=index % 4),
+                         seed=seeds[index], taps0=taps(-3, 24, -6))
+             for index in range(8)}
+    lanes[6].phase = 0xABCDEF
+    return build("prbs_a", lanes, 48, taps_count)
 
 
 def case_prbs_b(taps_count):
-    lanes = {index: Lane(ctrl=ctrl_word(pam3=1, order=2 + index),
-                         rate=RATE_PAM3) for index in range(4)}
-    lanes[1].seed = 0x1357
-    lanes[4] = Lane(ctrl=ctrl_word(order=6), seed=0x40000000)
-    lanes[5] = Lane(ctrl=ctrl_word(pam3=1, order=7), seed=0, rate=RATE_PAM3)
-    lanes[6] = Lane(ctrl=ctrl_word(order=3), seed=0x48000, rate=0xC00000,
-                    taps0=taps(-5, 25, -8, -3))
-    lanes[7] = Lane(ctrl=ctrl_word(source=3, order=1), rate=0x400000,
-                    phase=0xABCDEF)
-    return build("prbs_b", lanes, 64, taps_count)
+    lanes = {
+        0: Lane(ctrl=ctrl_word(order=4), seed=0x2AAAAA),
+        1: Lane(ctrl=ctrl_word(order=5)),
+        2: Lane(ctrl=ctrl_word(pam3=1, order=0)),
+        3: Lane(ctrl=ctrl_word(pam3=1, order=1), seed=0x1F0),
+        4: Lane(ctrl=ctrl_word(source=3, order=4), seed=0x7C0F31,
+                rate=0xC00000),
+        5: Lane(ctrl=ctrl_word(order=6), seed=0x40000000),
+        6: Lane(ctrl=ctrl_word(pam3=1, order=0), seed=0x3C),
+        7: Lane(ctrl=ctrl_word(pam3=1, source=3, order=1), seed=0x0F5),
+    }
+    for lane in lanes.values():
+        lane.taps0 = taps(-3, 24, -6)
+    return build("prbs_b", lanes, 48, taps_count)
 
 
+def case_prbs_c(taps_count):
+    seeds = [0x7FFFFFFF, 0x1357, 0x7FFFFFFF, 0x7FFFFFFF,
+             0x2D3, 0x7001, 0x5A5A5A, 0]
+    lanes = {index: Lane(ctrl=ctrl_word(pam3=1, source=3 if index == 5 else 0,
+                                        order=2 + index % 4),
+                         seed=seeds[index], rate=RATE_PAM3,
+                         taps0=taps(-2, 22, -5, 2))
+             for index in range(8)}
+    lanes[6].rate = 0xC00000
+    lanes[7].ctrl = ctrl_word(pam3=1, order=7)
+    return build("prbs_c", lanes, 48, taps_count)
+
+
+# Only CTRL differs between slots, so a rotation rewrites one register a lane
 def case_compliance(taps_count):
     lanes = {}
     for cpat in range(4):
-        lanes[cpat] = Lane(ctrl=ctrl_word(source=SOURCE_COMPLIANCE, cpat=cpat),
-                           user=0x9C3AF165, taps0=taps(-4, 24, -6))
-        lanes[4 + cpat] = Lane(ctrl=ctrl_word(pam3=1, source=SOURCE_COMPLIANCE,
-                                              cpat=cpat),
-                               rate=RATE_PAM3, user=0x9C3AF165,
-                               taps0=taps(-2, 22, -5, 2))
-    return build("compliance", lanes, 64, taps_count)
+        for pam3 in range(2):
+            lanes[4 * pam3 + cpat] = Lane(
+                ctrl=ctrl_word(pam3=pam3, source=SOURCE_COMPLIANCE, cpat=cpat),
+                user=0x9C3AF165, taps0=taps(-3, 23, -6, 2))
+    return build("compliance", lanes, 40, taps_count)
 
 
 def case_memory(taps_count):
@@ -222,6 +239,36 @@ def case_after_reset(taps_count):
     return build("after_reset", lanes, 64, taps_count)
 
 
+# Even slots are NRZ and odd slots PAM3. Every slot plays past its PM_LEN
+# within the compared words.
+def case_memory_lanes(taps_count):
+    generator = random.Random(41)
+    lengths   = [4, 5, 8, 4, 6, 4, 4, 5]
+    rates     = [RATE_NRZ, RATE_PAM3, 0xC00000, RATE_PAM3,
+                 RATE_NRZ, 0xB851EC, RATE_NRZ, RATE_PAM3]
+    lanes = {}
+    for index, length in enumerate(lengths):
+        lanes[index] = Lane(ctrl=ctrl_word(pam3=index % 2,
+                                           source=SOURCE_MEMORY),
+                            rate=rates[index], pm_len=length,
+                            memory=random_words(generator, length + 1),
+                            taps0=taps(-3 + index % 3, 24, -6, index % 2))
+    return build("memory_lanes", lanes, 96, taps_count)
+
+
+def case_underflow(taps_count):
+    lanes = {}
+    for index in range(8):
+        pam3 = index % 2
+        if index < 6:
+            ctrl = ctrl_word(pam3=pam3, order=index)
+        else:
+            ctrl = ctrl_word(pam3=pam3, source=SOURCE_COMPLIANCE, cpat=3)
+        lanes[index] = Lane(ctrl=ctrl, rate=0xC00000, seed=0x1D2C3B + index,
+                            taps0=taps(-2, 22, -6))
+    return build("underflow", lanes, 96, taps_count)
+
+
 def case_ssc(taps_count):
     lanes = {
         1: Lane(ctrl=ctrl_word(order=3, ssc=1)),
@@ -229,6 +276,30 @@ def case_ssc(taps_count):
     }
     return build("ssc", lanes, 448, taps_count, slope=0x34000,
                  sj_freq=0x028F5C29)
+
+
+# The rise reaches PEAK x 256 exactly in ssc_exact (62 x 346368), and stops
+# one unit short of it in ssc_below (51 x 421125 + 1), so the peak test is
+# checked on both sides of its bound.
+def ssc_edge_lanes():
+    return {
+        0: Lane(ctrl=ctrl_word(order=5, ssc=1), taps0=taps(-3, 24, -6)),
+        3: Lane(ctrl=ctrl_word(pam3=1, order=3, ssc=1), rate=RATE_PAM3),
+        4: Lane(ctrl=ctrl_word(source=SOURCE_COMPLIANCE, cpat=0, ssc=1),
+                rate=0xC00000),
+        7: Lane(ctrl=ctrl_word(pam3=1, order=2, ssc=1), rate=RATE_PAM3,
+                phase=0x800000),
+    }
+
+
+def case_ssc_exact(taps_count):
+    return build("ssc_exact", ssc_edge_lanes(), 256, taps_count,
+                 peak=0x147AE, slope=346368, sj_freq=0x028F5C29)
+
+
+def case_ssc_below(taps_count):
+    return build("ssc_below", ssc_edge_lanes(), 256, taps_count,
+                 peak=0x147B8, slope=421125, sj_freq=0x028F5C29)
 
 
 def collide_tags(run, lane_index, word_index, words_per_pass, count,
@@ -283,8 +354,11 @@ def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     cases = [case_workload(arguments.taps), case_long(arguments.taps),
              case_prbs_a(arguments.taps), case_prbs_b(arguments.taps),
-             case_compliance(arguments.taps), case_memory(arguments.taps),
-             case_after_reset(arguments.taps), case_ssc(arguments.taps)]
+             case_prbs_c(arguments.taps), case_compliance(arguments.taps),
+             case_memory(arguments.taps), case_memory_lanes(arguments.taps),
+             case_underflow(arguments.taps), case_after_reset(arguments.taps),
+             case_ssc(arguments.taps), case_ssc_exact(arguments.taps),
+             case_ssc_below(arguments.taps)]
     cases += case_collide(arguments.taps)
     for case in cases:
         count = len(next(iter(case.words.values())))

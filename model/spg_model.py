@@ -306,7 +306,7 @@ def pack(codes):
     return word
 
 
-def lane_words(lane, step_list, fir_taps=4):
+def lane_words(lane, step_list, fir_taps=3):
     """DAC words of a run, one per entry of step_list."""
     symbols      = Symbols(symbol_stream(lane))
     coefficients = lane.coefficients(fir_taps)
@@ -331,7 +331,7 @@ class Run:
     """One armed run: global modulation settings and eight lanes."""
 
     def __init__(self, lanes, peak=0x147AE, slope=0x4B3, sj_freq=0,
-                 jitter=(), fir_taps=4):
+                 jitter=(), fir_taps=3):
         self.lanes    = lanes
         self.peak     = peak
         self.slope    = slope

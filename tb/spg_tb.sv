@@ -14,6 +14,7 @@ module spg_tb;
   localparam int NEVER     = 32'h3FFF_FFFF;
   localparam int SETTLE    = 20;        // core cycles from an APB end to the DAC
   localparam int READY_MAX = 2000;      // core cycles from arm to ready
+  localparam int ERROR_MAX = 100;       // core cycles from a short core reset to PSLVERR
 
   localparam int EXP_NONE    = 0;
   localparam int EXP_IDLE    = 1;
@@ -47,7 +48,7 @@ module spg_tb;
   real   apb_phase_ns = 2.7;
   int    parity       = 0;
   int    source       = 0;
-  int    timeout_us   = 60;
+  int    timeout_us   = 200;
   bit    trace        = 1'b0;
 
   // --------------------------------------------------------------------------
@@ -515,29 +516,49 @@ module spg_tb;
   // --------------------------------------------------------------------------
   logic [31:0] cfg [CFG_WORDS];
   int          case_mask;
+  int          slot_mask;
+  int          rotation;
   int          case_words;
   int          case_registers;
   int          case_memory;
   int          figure_base;
   int          case_base;
 
-  task automatic load_case(string name, int base);
+  // Slot s of a case file runs in lane (s - rotation) mod 8
+  function automatic int slot_lane(int slot);
+    return (slot - rotation + LANES) % LANES;
+  endfunction
+
+  function automatic logic [15:0] rotated(logic [15:0] address);
+    if (address >= 16'h0100 && address < 16'h0300)
+      return 16'h0100 + 16'h40 * 16'(slot_lane(int'(address - 16'h0100) / 'h40)) + (address & 16'h3F);
+    if (address >= 16'h4000 && address < 16'h8000)
+      return 16'h4000 + 16'h800 * 16'(slot_lane(int'(address - 16'h4000) / 'h800)) + (address & 16'h7FF);
+    return address;
+  endfunction
+
+  task automatic load_case(string name, int base, int turn = 0);
     for (int k = 0; k < CFG_WORDS; k++)
       cfg[k] = '0;
     $readmemh({"tests/cases/", name, ".cfg"}, cfg);
-    case_mask      = cfg[0];
+    rotation       = turn % LANES;
+    slot_mask      = cfg[0];
+    case_mask      = 0;
     case_words     = cfg[1];
     case_registers = cfg[2];
     case_memory    = cfg[3];
     figure_base    = 5 + 2 * (case_registers + case_memory);
     case_base      = base;
+    for (int slot = 0; slot < LANES; slot++)
+      if (slot_mask >> slot & 1)
+        case_mask |= 1 << slot_lane(slot);
     $readmemh({"tests/cases/", name, ".dac"}, dac_ref, base);
     if (case_mask == 0 || case_words == 0)
       fail({"empty case ", name});
   endtask
 
   function automatic int extra_figure(int k);
-    int index = figure_base + 2 * $countones(case_mask);
+    int index = figure_base + 2 * $countones(slot_mask);
 
     index += 1 + cfg[index];
     index += 1 + cfg[index];
@@ -549,13 +570,24 @@ module spg_tb;
     logic [31:0] value;
 
     for (int k = 0; k < case_registers; k++) begin
-      address = cfg[5 + 2*k][15:0];
+      address = rotated(cfg[5 + 2*k][15:0]);
       value   = cfg[6 + 2*k];
       if (shadow[address >> 2] !== value)
         write_reg(address, value);
     end
     for (int k = 0; k < case_memory; k++)
-      write_reg(cfg[5 + 2*(case_registers + k)][15:0], cfg[6 + 2*(case_registers + k)]);
+      write_reg(rotated(cfg[5 + 2*(case_registers + k)][15:0]), cfg[6 + 2*(case_registers + k)]);
+  endtask
+
+  // Every third memory half of the case, so both halves of each lane are read
+  task automatic check_case_memory();
+    logic [15:0] address;
+
+    for (int k = 0; k < case_memory; k += 3) begin
+      address = cfg[5 + 2*(case_registers + k)][15:0];
+      if (address >= 16'h4000)
+        check_reg(rotated(address), cfg[6 + 2*(case_registers + k)]);
+    end
   endtask
 
   function automatic int idle_code(int lane);
@@ -581,18 +613,19 @@ module spg_tb;
       exp_mode[n] = EXP_NONE;
   endtask
 
-  // Armed lanes show their idle code until mark_out[0] sets word 0.
+  // Armed lanes show their idle code until mark_out[0] sets word 0. The
+  // reference words of a lane are those of its slot.
   task automatic expect_armed(int mask);
-    int rank = 0;
+    int slot;
 
     for (int n = 0; n < LANES; n++) begin
       exp_idle[n] = idle_code(n);
       if (mask >> n & 1) begin
+        slot         = (n + rotation) % LANES;
         exp_start[n] = NEVER;
-        exp_base[n]  = case_base + rank * case_words;
+        exp_base[n]  = case_base + $countones(slot_mask & ((1 << slot) - 1)) * case_words;
         exp_count[n] = case_words;
         exp_mode[n]  = EXP_RUN;
-        rank++;
       end else
         exp_mode[n] = EXP_IDLE;
     end
@@ -735,10 +768,10 @@ module spg_tb;
     running = 1'b1;
   endtask
 
-  task automatic run_case(string name, bit external, int base = 0);
+  task automatic run_case(string name, bit external, int base = 0, int turn = 0);
     int edge_sampled;
 
-    load_case(name, base);
+    load_case(name, base, turn);
     go_idle();
     program_case();
     arm(case_mask);
@@ -791,37 +824,87 @@ module spg_tb;
     check_reg(STATUS, 32'h0);
   endtask
 
+  // Each PRBS file repeats one group of four settings, so four rotations give
+  // every lane every order in both formats.
   task automatic test_prbs();
-    set_trigger_source(0);
-    run_case("prbs_a", 1'b1);
-    wait_window();
-    check_words_seen(case_mask, case_words);
-    stop();
+    string names [3] = '{"prbs_a", "prbs_b", "prbs_c"};
 
-    run_case("prbs_b", 1'b0);
-    wait_window();
-    check_words_seen(case_mask, case_words);
+    set_trigger_source(0);
+    foreach (names[k])
+      for (int turn = 0; turn < 4; turn++) begin
+        run_case(names[k], turn % 2 == 0, 0, turn);
+        wait_window();
+        check_words_seen(case_mask, case_words);
+      end
     stop();
   endtask
 
   task automatic test_patterns();
     logic [31:0] status;
 
+    // compliance patterns, all eight in every lane
     set_trigger_source(1);
-    run_case("compliance", 1'b1);
-    wait_window();
-    check_words_seen(case_mask, case_words);
+    for (int turn = 0; turn < LANES; turn++) begin
+      run_case("compliance", turn % 2 == 1, 0, turn);
+      wait_window();
+      check_words_seen(case_mask, case_words);
+    end
 
+    // memory in both formats, read back while the lanes play it
     set_trigger_source(3);
-    run_case("memory", 1'b1);
-    wait_window();
-    check_words_seen(case_mask, case_words);
-    if (stat_out[4] !== 1'b0)
-      fail("underflow flagged on memory lanes");
-    read_reg(STATUS, status);
-    if (status[31:24] !== 8'h00 || status[23:16] !== 8'(case_mask))
-      fail($sformatf("STATUS %h with memory lanes %h running", status, case_mask));
+    for (int turn = 0; turn < 2; turn++) begin
+      run_case("memory_lanes", 1'b1, 0, turn);
+      check_case_memory();
+      wait_window();
+      check_words_seen(case_mask, case_words);
+      if (stat_out[4] !== 1'b0)
+        fail("underflow flagged on memory lanes");
+      read_reg(STATUS, status);
+      if (status[31:24] !== 8'h00 || status[23:16] !== 8'(case_mask))
+        fail($sformatf("STATUS %h with memory lanes %h running", status, case_mask));
+    end
     stop();
+  endtask
+
+  // A running lane that is switched to the memory source has no prefetched
+  // words and no credits, so its window runs dry.
+  task automatic check_underflow(int mask);
+    logic [31:0] status;
+
+    if (stat_out[4] !== (mask != 0))
+      fail($sformatf("stat_out[4] %b, lanes %h underflowed", stat_out[4], mask));
+    read_reg(STATUS, status);
+    if (status[4] !== (mask != 0) || status[31:24] !== 8'(mask))
+      fail($sformatf("STATUS %h, lanes %h underflowed", status, mask));
+    for (int n = 0; n < LANES; n++)
+      check_reg(lane_reg(n, LSTATUS), (mask >> n & 1) ? 32'h4 : 32'h0, 32'h4);
+  endtask
+
+  task automatic test_underflow();
+    int masks [3] = '{8'h5A, 8'hA5, 8'h00};
+    logic [31:0] value;
+
+    set_trigger_source(2);
+    foreach (masks[round]) begin
+      run_case("underflow", round != 1);
+      check_underflow(0);
+
+      wait_until_cycle(mark0_cycle + 15 + 24);
+      for (int n = 0; n < LANES; n++)
+        if (masks[round] >> n & 1) begin
+          exp_mode[n] = EXP_NONE;
+          value = shadow[lane_reg(n, CTRL) >> 2];
+          write_reg(lane_reg(n, CTRL), (value & ~32'hC) | 32'h8);
+        end
+      wait_cycles(40);
+      check_underflow(masks[round]);
+      wait_window();
+      check_words_seen(case_mask & ~masks[round], case_words);
+
+      // sticky until the next arm
+      stop();
+      check_underflow(masks[round]);
+    end
   endtask
 
   task automatic test_collide();
@@ -886,16 +969,15 @@ module spg_tb;
         fail($sformatf("%s pulse %0d at cycle %0d, model word %0d", name, k, pulses[k], expected[k]));
   endtask
 
-  task automatic test_ssc();
-    int  lanes;
-    int  turns;
+  task automatic run_ssc_case(string name);
+    int     lanes;
+    int     turns;
     longint rate;
     longint spread;
     longint ppm_centi;
-    int  start;
+    int     start;
 
-    set_trigger_source(2);
-    run_case("ssc", 1'b1);
+    run_case(name, 1'b1);
     start = mark0_cycle;
     wrap_cycles.delete();
     turn_cycles.delete();
@@ -907,15 +989,24 @@ module spg_tb;
       rate      = cfg[figure_base + 2*k];
       spread    = cfg[figure_base + 2*k + 1];
       ppm_centi = spread * 100_000_000 / rate;
-      $display("ssc lane rank %0d: rate %h, peak reduction %0d, %0d.%02d ppm",
-               k, rate, spread, ppm_centi / 100, ppm_centi % 100);
+      $display("%s lane rank %0d: rate %h, peak reduction %0d, %0d.%02d ppm",
+               name, k, rate, spread, ppm_centi / 100, ppm_centi % 100);
       if (ppm_centi < 495000 || ppm_centi > 505000)
         fail($sformatf("peak deviation %0d/100 ppm outside 5000 ppm +-1%%", ppm_centi));
     end
     turns = figure_base + 2 * lanes;
+    if (cfg[turns] < 2)
+      fail($sformatf("%s: %0d SSC turns in the model, spacing unchecked", name, cfg[turns]));
     check_pulses("mark_out[3] SSC turn", turn_cycles, turns, start, start + case_words);
     check_pulses("mark_out[2] SJ wrap", wrap_cycles, turns + 1 + cfg[turns], start,
                  start + case_words);
+  endtask
+
+  task automatic test_ssc();
+    set_trigger_source(2);
+    run_ssc_case("ssc");
+    run_ssc_case("ssc_exact");
+    run_ssc_case("ssc_below");
     stop();
   endtask
 
@@ -1063,6 +1154,39 @@ module spg_tb;
     wait_window();
     check_words_seen(case_mask, case_words);
     stop();
+
+    // CMD with both bits set stops, and its trigger is ignored
+    arm(case_mask);
+    wait_ready();
+    stop_and_trigger("while ready");
+    arm(case_mask);
+    wait_ready();
+    trigger_command();
+    wait_cycles(30);
+    stop_and_trigger("while running");
+    arm(case_mask);
+    wait_ready();
+    trigger_external(edge_sampled);
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    stop();
+  endtask
+
+  task automatic stop_and_trigger(string when);
+    int          marks = mark0_count;
+    logic [31:0] status;
+
+    expect_none_all();
+    write_reg(CMD, 32'h3);
+    settle_idle();
+    if (mark0_count != marks)
+      fail({"CMD 3 accepted a trigger ", when});
+    if (stat_out !== '0 || mark_out !== '0)
+      fail($sformatf("CMD 3 %s: stat_out %b mark_out %b", when, stat_out, mark_out));
+    read_reg(STATUS, status);
+    if (status !== '0)
+      fail($sformatf("CMD 3 %s: STATUS %h", when, status));
+    check_reg(ARM, 32'h0);
   endtask
 
   task automatic test_regs();
@@ -1360,7 +1484,63 @@ module spg_tb;
                      pending_end, release_cycle));
     check_reg(SSC_PEAK, 32'h147AE);
     check_after_core_reset();
+
+    // core resets shorter than one apb_clk period: the request is still in
+    // the core synchronizer, then the acknowledge is up but not yet seen
+    short_core_reset(0.2);
+    short_core_reset(6.0);
     wait_cycles(40);
+  endtask
+
+  task automatic short_core_reset(real offset_ns);
+    logic [31:0] rdata;
+    bit          error;
+    bit          dropped;
+    bit          done;
+    int          end_cycle;
+    int          release_cycle;
+
+    set_trigger_source(2);
+    run_case("after_reset", 1'b0);
+    wait_cycles(30);
+    done = 1'b0;
+    fork
+      begin
+        apb_access(1'b0, SEQ_CTRL, '0, 4'h0, rdata, error, dropped);
+        end_cycle = cyc;
+        done      = 1'b1;
+      end
+    join_none
+
+    // The APB side raises its request on the first apb_clk edge of the access
+    @(posedge psel);
+    @(posedge apb_clk);
+    #(offset_ns);
+    expect_none_all();
+    core_rst_n = 1'b0;
+    #4.4;
+    core_rst_n    = 1'b1;
+    release_cycle = cyc;
+
+    while (!done && cyc < release_cycle + ERROR_MAX)
+      wait_cycles(1);
+    if (!done)
+      fail($sformatf("access pending at a short core reset (%0.1f ns) still open after %0d cycles",
+                     offset_ns, ERROR_MAX));
+    else if (dropped || error !== 1'b1)
+      fail($sformatf("access pending at a short core reset (%0.1f ns) ended without PSLVERR",
+                     offset_ns));
+    wait (done);
+    $display("short core reset at %0.1f ns: access ended %0d cycles after it",
+             offset_ns, end_cycle - release_cycle);
+
+    shadow_reset();
+    running = 1'b0;
+    settle_idle();
+    if (stat_out !== '0 || mark_out !== '0)
+      fail($sformatf("after a short core reset mark_out %b stat_out %b", mark_out, stat_out));
+    check_reg(ID, ID_VALUE);
+    check_after_core_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1381,6 +1561,7 @@ module spg_tb;
       "regs":       test_regs();
       "apb_reset":  test_apb_reset();
       "core_reset": test_core_reset();
+      "underflow":  test_underflow();
       default:      fail({"unknown test ", test});
     endcase
     wait_cycles(20);
