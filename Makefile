@@ -144,11 +144,11 @@ CI := build/ci
 
 lane-function:
 	@mkdir -p $(CI)
-	signoff run signoff/spg_lane.toml --only lock,design,bench,mutants -j 3 --out $(CI)/lane_function
+	signoff run signoff/spg_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/lane_function
 
 top-function:
 	@mkdir -p $(CI)
-	signoff run signoff/spg_top.toml --only lock,design,bench,mutants -j 3 --out $(CI)/top_function
+	signoff run signoff/spg_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/top_function
 
 lane-early: $(BUILD)/spg_lane/place.done
 	signoff run signoff/spg_lane.toml --early $(call results,spg_lane)/3_place.odb --out $(CI)/lane_early
