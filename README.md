@@ -27,7 +27,29 @@ are not done yet.
 
 ## Targets and measured results
 
-STATUS_TABLE
+The figures below come from the runs named beside them. A dash means the
+target is not measured yet.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Samples per core cycle, all lanes | 256 | 256 | bench `workload`, signoff bench at 7455df5 |
+| Trigger-to-DAC latency | at most 17, equal in all lanes | 16 in every lane | bench `trigger` and every run |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 29, 18; lane 29, 18 | signoff mutants at 7455df5 |
+| RTL coverage (lines, branches) | 90%, 90% | 98.8%, 96.6% | signoff coverage at 7455df5 |
+| Lane cells | about 26,000 | 38,695 placed, FIR_TAPS 3 | R02 |
+| Top cells | about 12,000 | 22,679 synthesized | flow synthesis at c7d7226 |
+| Setup at SS, lane, placed | WNS within about -45 ps | -6.2 ps (TNS -39.5 ps) | R02 |
+| Setup at SS, top, placed | WNS within about -45 ps | - | R03 diverged |
+| Lane utilization at floorplan | 52% | 52.1% | R02, `scripts/check_floorplan.tcl` |
+| Top utilization at floorplan | 53% | - | R03 |
+| Outline | 5:1 | 4.98:1 (764.64 x 153.63 um) | R03 floorplan |
+| SLVT share | at most 25% | lane 7.1% placed, top 21.5% synthesized | R02, flow synthesis |
+| Hold in both modes at SS, TT and FF | no violation | - | needs the clock tree |
+| Hold buffers and delay cells | under 8% of cell area | - | needs routing |
+| Crossing slack at both window ends | met at SS, TT, FF | - | needs the clock tree |
+| Clock skew, insertion | 80 / 100 ps, 350 / 595 ps | - | needs the clock tree |
+| Static IR drop | 1% lane, 1% top | - | needs routing |
+| Scan chains | at most 350 flops | - | not stitched yet |
 
 ## Tools
 
