@@ -49,16 +49,16 @@ $(BUILD)/spg_lane/stamps/synth.sha: FORCE
 $(BUILD)/spg_lane/stamps/floorplan.sha: FORCE
 	$(call stamp,$@,flow/spg_lane/pdn.tcl)
 $(BUILD)/spg_lane/stamps/place.sha: FORCE
-	$(call stamp,$@,flow/spg_lane/pins.tcl)
+	$(call stamp,$@,flow/spg_lane/pins.tcl flow/common/connect.tcl)
 $(BUILD)/spg_lane/stamps/views.sha: FORCE
 	$(call stamp,$@,flow/common/views.tcl)
 
 $(BUILD)/spg_top/stamps/synth.sha: FORCE
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) flow/spg_top/config.mk flow/common/scan_swap.tcl)
 $(BUILD)/spg_top/stamps/floorplan.sha: FORCE
-	$(call stamp,$@,flow/spg_top/size.tcl flow/spg_top/macros.tcl flow/spg_top/pdn.tcl flow/spg_top/pins.tcl)
+	$(call stamp,$@,flow/spg_top/size.tcl flow/spg_top/columns.tcl flow/spg_top/macros.tcl flow/spg_top/pdn.tcl flow/spg_top/pins.tcl)
 $(BUILD)/spg_top/stamps/place.sha: FORCE
-	$(call stamp,$@,flow/spg_top/pins.tcl)
+	$(call stamp,$@,flow/spg_top/pins.tcl flow/spg_top/columns.tcl flow/spg_top/seed.tcl flow/common/connect.tcl)
 
 # The checker must fail the recipe, so the run's pipe keeps its exit status
 CHECK = SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' CHECK_PRE_TCL=$(CHECK_PRE_TCL) \
@@ -107,7 +107,7 @@ lane-timing: $(BUILD)/spg_lane/place.done
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-check top-timing
+.PHONY: top-synth top-floorplan top-place top-check top-check-place top-timing
 
 top-synth:     $(BUILD)/spg_top/synth.done
 top-floorplan: $(BUILD)/spg_top/floorplan.done
@@ -130,6 +130,9 @@ $(BUILD)/spg_top/place.done: $(BUILD)/spg_top/floorplan.done $(BUILD)/spg_top/st
 
 top-check: $(BUILD)/spg_top/floorplan.done
 	$(call orfs,spg_top) run $(CHECK) CHECK_ODB=$(call results,spg_top)/2_floorplan.odb
+
+top-check-place: $(BUILD)/spg_top/place.done
+	$(call orfs,spg_top) run $(CHECK) CHECK_ODB=$(call results,spg_top)/3_place.odb RUN_LOG_NAME_STEM=check_place
 
 top-timing: $(BUILD)/spg_top/place.done
 	$(call orfs,spg_top) run TIMING_ODB=$(call results,spg_top)/3_place.odb \

@@ -49,3 +49,38 @@ the code), so the lane holds 5,500 flops against the plan's 4,400. Each slice
 also holds its position adder, the FIR sums and the interpolator's
 4 x 10 multiplier. No function was cut and
 nothing was added to reach a size.
+
+2.2 Top
+-------
+
+The top's own logic synthesized to 22,679 cells, with 4,571 flops and
+3,261 um2 of cell area after scan replacement, 21.5% of the cells SLVT. That
+is above the planned 12,000 cells. 2,112 of the flops are the mirrors of the
+lanes' registers in ``spg_regs``, which answer APB reads.
+
+3. Lane port budgets
+====================
+
+All lane budgets count from the lane's mean clock arrival, as the top's are
+counted. The top's feed and collect registers are taken as clocked with the
+interface rank, so the 90 ps by which they lead it is left as margin. The
+budgets are listed in the following table.
+
+===========================  =========  ========  ========  ==================================================
+Ports                        Clock      Min (ps)  Max (ps)  Derivation
+===========================  =========  ========  ========  ==================================================
+``rst_n cfg_* ctl_* mod_*``  core_clk   0         200       feed register clock-to-output 109 ps and 90 ps of
+                                                            top buffers and wire
+``pm_rdata pm_rvalid``       core_clk   0         350       SRAM access 218 ps with its 10% derate, and 110 ps
+                                                            of wire from the column
+``pm_credit sts_*``          core_clk   0         200       90 ps of top wire, the collect register's setup and
+                                                            the rank's lag behind the collect registers
+``dac_code``                 lane_clk   -25       400       the top's 355 ps and -40 ps, and 45 ps for the top's
+                                                            port buffer and wire
+===========================  =========  ========  ========  ==================================================
+
+The lane keeps 444 - 27 - 200 = 217 ps from its north pins to the falling-edge
+rank, and the same for the rank's clock-to-output and wire back to its pins.
+Note that the DAC budget counts from the mean lane_clk arrival, so it
+protects the top's 355 ps only while the lane's tree stays near 290 ps
+(design review S5).

@@ -4,9 +4,12 @@
 
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_ODB
 # naming the database and the flow's settings (DESIGN_NAME, MAX_ROUTING_LAYER,
-# SCAN_EXCLUDE, MACRO_ROWS_HALO_X/Y) in the environment. CHECK_PRE_TCL, when
-# set, is sourced after the database is read.
+# SCAN_EXCLUDE, MACRO_ROWS_HALO_X/Y, SDC_FILE, the Liberty lists) in the
+# environment. CHECK_PRE_TCL, when set, is sourced after the database is
+# read. CHECK_SDC replaces SDC_FILE.
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set level [$block getName]
@@ -19,8 +22,8 @@ if {[info exists ::env(CHECK_PRE_TCL)] && $::env(CHECK_PRE_TCL) ne ""} {
 # Targets
 # ----------------------------------------------------------------------------
 set targets {
-  spg_lane {utilization 52 top_layer M5 supply_layer M5}
-  spg_top  {utilization 53 top_layer M7 supply_layer M7}
+  spg_lane {utilization 52 top_layer M5 supply_layer M5 free_endpoints {*/SE scan_out*}}
+  spg_top  {utilization 53 top_layer M7 supply_layer M7 free_endpoints {*/SE u_lane*/scan_en u_lane*/scan_mode scan_out*}}
 }
 if {![dict exists $targets $level]} {
   puts "check_floorplan: no targets for $level"
@@ -42,6 +45,68 @@ set core   [$block getCoreArea]
 set width  [um [$die dx]]
 set height [um [$die dy]]
 puts "check_floorplan: $level, die [format %.3f $width] x [format %.3f $height] um, [file tail $::env(CHECK_ODB)]"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The flow's own SDC, read against this netlist. STA only warns when a name
+# matches nothing, so the warnings are counted.
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set sdc_log [sta::redirect_string_end]
+set unmatched [lsearch -all -inline -regexp [split $sdc_log "\n"] {STA-[0-9]+\].*(not found|no valid objects)}]
+if {$failed} { lappend unmatched $message }
+verdict sdc_matches [expr {![llength $unmatched]}] \
+  "[file tail $sdc]: [llength $unmatched] warnings or errors [lrange $unmatched 0 2]"
+
+# The flow's SDC leaves scan control free, so that shift paths get hold
+# repair. The scan enables and chain outputs it leaves untimed are timed by
+# the sign-off shift SDC. check_setup also lists pins whose only path is a
+# set_max_delay from an unclocked port (the reset synchronizers), so a pin
+# with a finite slack counts as timed, and so does a pin tied to a constant
+# (the unused SJ bits of each lane).
+set free_patterns [dict get $target free_endpoints]
+proc timed {pin} {
+  if {$pin eq "NULL"} { return 0 }
+  set slack [get_property $pin slack_max]
+  expr {[string is double -strict $slack] && abs($slack) < 1e20}
+}
+proc tied {pin} {
+  if {$pin eq "NULL" || [catch {get_nets -quiet -of_objects $pin} net]} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+  }
+  return 0
+}
+
+# check_setup misses an output port that has lost its output delay, so the
+# outputs and register data pins are read one by one as well
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_log [sta::redirect_string_end]
+set candidates {}
+foreach line [split $setup_log "\n"] {
+  if {[string match "  *" $line]} { dict set candidates [string trim $line] [sta::find_pin [string trim $line]] }
+}
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+  dict set candidates [get_full_name $pin] $pin
+}
+set free 0
+set unconstrained {}
+dict for {name pin} $candidates {
+  set allowed 0
+  foreach pattern $free_patterns {
+    if {[string match $pattern $name]} { set allowed 1 }
+  }
+  if {$allowed} {
+    incr free
+  } elseif {![timed $pin] && ![tied $pin]} {
+    lappend unconstrained $name
+  }
+}
+verdict constrained_endpoints [expr {![llength $unconstrained]}] \
+  "[llength $unconstrained] unconstrained endpoints, $free scan endpoints left free [lrange $unconstrained 0 4]"
 
 # ----------------------------------------------------------------------------
 # Utilization at floorplan
@@ -193,15 +258,26 @@ set halo_x [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HAL
 set halo_y [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : 2}]
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 
+# Lanes are unmirrored, and SRAM pins face west, so every macro is R0
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set bad_orient {}
 set crowded    {}
+set outside    {}
+set off_grid   {}
 foreach macro $macros {
   set name   [$macro getName]
-  set master [[$macro getMaster] getName]
   set orient [$macro getOrient]
-  set allowed [expr {[string match fakeram* $master] ? {R0 MY} : {R0}}]
-  if {$orient ni $allowed || [$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+  if {$orient ne "R0" || [$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend bad_orient "$name $orient [$macro getPlacementStatus]"
+  }
+
+  set box [$macro getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend outside $name
+  }
+  lassign [$macro getLocation] x y
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    lappend off_grid "$name ([um $x] [um $y])"
   }
 
   # No row may reach into the keep-out around a macro
@@ -218,15 +294,49 @@ foreach macro $macros {
     }
   }
 }
+set overlapping {}
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      lappend overlapping "[$first getName]/[$second getName]"
+    }
+  }
+}
+
 if {[llength $macros]} {
   verdict macro_orientation [expr {![llength $bad_orient]}] \
-    "[llength $macros] macros, [llength $bad_orient] wrong [lrange $bad_orient 0 4]"
+    "[llength $macros] macros, [llength $bad_orient] not R0 and fixed [lrange $bad_orient 0 4]"
+  verdict macro_inside_die [expr {![llength $outside]}] "[llength $outside] outside the die [lrange $outside 0 4]"
+  verdict macro_grid [expr {![llength $off_grid]}] \
+    "[llength $off_grid] off the [um $grid] um manufacturing grid [lrange $off_grid 0 4]"
+  verdict macro_overlap [expr {![llength $overlapping]}] "[llength $overlapping] overlapping pairs [lrange $overlapping 0 4]"
   verdict macro_keepout [expr {![llength $crowded]}] \
     "halo $halo_x x $halo_y um, [llength $crowded] macros with rows inside [lrange $crowded 0 4]"
 } else {
-  verdict macro_orientation 1 "no macros"
-  verdict macro_keepout 1 "no macros"
+  foreach item {macro_orientation macro_inside_die macro_grid macro_overlap macro_keepout} { verdict $item 1 "no macros" }
 }
+
+# ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+# Every supply pin of every cell and macro is on a supply net of its own kind
+set floating {}
+set supply_count 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    incr supply_count
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_connections [expr {![llength $floating]}] \
+  "$supply_count supply pins, [llength $floating] not on a supply net [lrange $floating 0 4]"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -7,15 +7,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/$::env(VIEW_STAGE).odb
 
+# A routed database is read with its tree and extracted parasitics
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
 set ::spg_ideal_inputs 1
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top applies its own source latency to each lane_clk
 set_clock_latency -source 0 [all_clocks]
 
-set views [file normalize $::env(WORK_HOME)/views]
+set folder [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
+set views [file normalize $::env(WORK_HOME)/$folder]
 file mkdir $views
 write_timing_model $views/$::env(DESIGN_NAME)_$::env(VIEW_NAME).lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -60,5 +60,28 @@ export POST_FLOORPLAN_TCL  = $(TOP_DIR)/pins.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
-export PLACE_DENSITY        = 0.72
+export PRE_IO_PLACEMENT_TCL  = $(TOP_DIR)/pins.tcl
+export PLACE_DENSITY         = 0.72
+
+# The seed hook removes the synthesis buffers and buffers the ports itself,
+# then gives every cell a site in its own rows. The placer must start from
+# there, so timing-driven mode is asked for here rather than by
+# GPL_TIMING_DRIVEN, which would remove buffers again after the hook.
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_DIR)/seed.tcl
+export DONT_BUFFER_PORTS     = 1
+export GPL_TIMING_DRIVEN     = 0
+
+# With the stock step coefficient of 1.05 the density penalty passes about
+# 5e-6 while cells are still over the lanes, and the placer diverges. At 1.02
+# it converges, but stalls at an overflow of 0.19 and then only drags those
+# cells across the lanes (wire length x2.3 by 0.11). Placement stops at 0.2
+# and the detailed placer legalizes the rest.
+export MAX_PLACE_STEP_COEF   = 1.02
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -timing_driven -overflow 0.2
+
+# repair_design puts wire buffers on the straight line across a lane, up to
+# 40 um across and 35 um up from the nearest row, beyond the stock limit of
+# 500 sites and 100 rows (27 um). These limits are in microns and lift it
+# (the largest move was 75 um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+export POST_DETAIL_PLACE_TCL = $(SPG_ROOT)/flow/common/connect.tcl

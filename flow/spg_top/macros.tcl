@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
 # Row cut-outs
 # ----------------------------------------------------------------------------
 # Rows stay only where the top's own cells belong: the spine, the north end
-# and the buffer strip of each column, and the DAC rows along the south edge.
+# and the buffer strip of each column, the DAC rows along the south edge and
+# the scan port band along the north edge.
 proc remove_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -88,9 +89,10 @@ foreach x $::env(SPG_CHANNEL_X) {
   remove_rows $x 0 [expr {$x + $::env(SPG_CHANNEL)}] $core_top
 }
 
-# Routing strip above the lanes
+# Routing strip above the lanes, under the band of scan port rows
+set band_bottom [expr {$core_top - $::env(SPG_BAND)}]
 foreach x $::env(SPG_LANE_X) {
-  remove_rows $x [expr {$lane_y + [um $lane]}] [expr {$x + [um [[[ord::get_db] findMaster spg_lane] getWidth]]}] $core_top
+  remove_rows $x [expr {$lane_y + [um $lane]}] [expr {$x + [um [[[ord::get_db] findMaster spg_lane] getWidth]]}] $band_bottom
 }
 
 # Between each SRAM stack and the row block at the column's north end

@@ -2,9 +2,9 @@
 # size.tcl : top die, lane and column sites from synthesis
 # ============================================================================
 
-# Writes floorplan.mk (DIE_AREA, CORE_AREA and the SPG_* sites read by
-# macros.tcl and rows.tcl). West to east: L0, column 0/1, L1, channel, L2,
-# column 2/3, L3, spine, L4, column 4/5, L5, channel, L6, column 6/7, L7.
+# Writes floorplan.mk, read by config.mk and macros.tcl. West to east: L0,
+# column 0/1, L1, channel, L2, column 2/3, L3, spine, L4, column 4/5, L5,
+# channel, L6, column 6/7, L7.
 
 read_db $::env(RESULTS_DIR)/1_synth.odb
 
@@ -34,43 +34,66 @@ set buffer_strip 2.7
 set ram_offset   [snap [expr {$halo + $buffer_strip + $halo}] $column_x]
 set column_width [snap [expr {$ram_offset + $ram_width + $halo}] $column_x]
 
-# Two DAC buffer rows, then the lanes; a routing strip above the lanes
+# Two DAC buffer rows, then the lanes; a routing strip above the lanes,
+# with two rows along the north edge for the lanes' scan port buffers
 set dac_rows    [expr {2 * $row}]
+set band_rows   [expr {2 * $row}]
 set lane_y      [snap [expr {$margin + $dac_rows + $halo}] $row]
 set core_top    [snap [expr {$lane_y + $lane_height + 4.32}] $row]
 set core_height [expr {$core_top - $margin}]
 
 # ----------------------------------------------------------------------------
-# Cell area
+# Cell area by destination
 # ----------------------------------------------------------------------------
-# Column rows hold the pattern controllers and the feed and collect
-# registers, the spine the rest
-set column_area 0.0
+source [file join [file dirname [info script]] columns.tcl]
+assign_columns
+set block [ord::get_db_block]
+
+set column_area {0.0 0.0 0.0 0.0}
 set spine_area  0.0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[regexp {^(g_memory|feed_|collect_)} [$inst getName]]} {
-    set column_area [expr {$column_area + $area}]
-  } else {
+  set column [expr {[info exists column_of([$inst getName])] ? $column_of([$inst getName]) : "shared"}]
+  if {$column eq "shared"} {
     set spine_area [expr {$spine_area + $area}]
+  } else {
+    lset column_area $column [expr {[lindex $column_area $column] + $area}]
   }
 }
+set cell_area [expr {$spine_area + [tcl::mathop::+ {*}$column_area]}]
 
-set target 0.53
-set strip_rows [expr {4 * ($ram_offset - 2 * $halo) * 2 * ($ram_height + $halo)}]
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# Every row holds top cells at the same density, apart from the DAC rows and
+# the north band, which wait for the port buffers. Total row area is cell
+# area / 0.53.
+set target    0.53
+set row_area  [expr {$cell_area / $target}]
+set dac_top   [expr {$margin + $dac_rows}]
+set lanes_row [expr {8 * $lane_width + 4 * $column_width + 2 * $channel}]
+set band      [expr {$band_rows * 8 * $lane_width}]
 
-# North row block of each column, at least 4 rows
-set column_rows [expr {max(4 * $row, [snap [expr {($column_area / $target - $strip_rows) / 4 / ($column_width - 2 * $halo)}] $row])}]
-
-# Spine width covers the rest of the rows (the jitter SRAM stands in it)
-# Spine rows lose the lanes' keep-outs on both sides and the jitter SRAM's
-set spine_rows [expr {($column_area + $spine_area) / $target - $strip_rows \
-                      - 4 * $column_rows * ($column_width - 2 * $halo) - $dac_rows * 5 * $core_height}]
+# Strip beside each SRAM stack, from the DAC rows to the top of the stack
+set stack_top [expr {$lane_y + 2 * $ram_height + 2.16}]
+set strip     [expr {($ram_offset - 2 * $halo) * ($stack_top - $dac_top)}]
 set jitter_keepout [expr {($jitter_width + 2 * $halo) * ($ram_height + 2 * $halo)}]
-set spine_width [snap [expr {max($ram_offset + $jitter_width + $halo + 5.0, \
-  ($spine_rows + $jitter_keepout) / ($core_height - $dac_rows) + 2 * $halo)}] $column_x]
+
+# The DAC rows span the die, which depends on the spine, so two passes
+set spine_width [expr {$ram_offset + $jitter_width + $halo + $halo}]
+foreach pass {1 2} {
+  set core_width [expr {$lanes_row + $spine_width + 2 * ([snap $margin $column_x] - $margin)}]
+  set density    [expr {$cell_area / ($row_area - $dac_rows * $core_width - $band)}]
+  set spine_rows [expr {$spine_area / $density + $jitter_keepout}]
+  set spine_width [snap [expr {max($ram_offset + $jitter_width + 2 * $halo, \
+    $spine_rows / ($core_top - $dac_top) + 2 * $halo)}] $column_x]
+}
+
+# North block of each column, sized by its busiest column
+set column_rows [expr {max(4 * $row, [snap [expr {([tcl::mathfunc::max {*}$column_area] / $density - $strip) \
+  / ($column_width - 2 * $halo)}] $row])}]
 
 # ----------------------------------------------------------------------------
 # Sites
@@ -92,8 +115,9 @@ set die_height [snap [expr {$core_top + $margin}] $row]
 
 set file [open $::env(WORK_HOME)/floorplan.mk w]
 puts $file "# Written by flow/spg_top/size.tcl from [file tail $::env(RESULTS_DIR)]/1_synth.odb"
-puts $file [format "# cell area %.0f um2 (columns %.0f, spine %.0f), outline %.2f:1" \
-  [expr {$column_area + $spine_area}] $column_area $spine_area [expr {$die_width / $die_height}]]
+puts $file [format "# cell area %.0f um2: columns %s, spine %.0f; %.1f%% outside the DAC rows and band; outline %.2f:1" \
+  $cell_area [join [lmap area $column_area {format %.0f $area}] /] $spine_area \
+  [expr {100 * $density}] [expr {$die_width / $die_height}]]
 puts $file "export DIE_AREA         = 0 0 $die_width $die_height"
 puts $file "export CORE_AREA        = $margin $margin [format %.3f [expr {$die_width - $margin}]] $core_top"
 puts $file "export SPG_LANE_X       = $lanes"
@@ -106,5 +130,6 @@ puts $file "export SPG_CHANNEL_X    = $channels"
 puts $file "export SPG_CHANNEL      = $channel"
 puts $file "export SPG_SPINE_X      = $spine"
 puts $file "export SPG_SPINE_WIDTH  = $spine_width"
+puts $file "export SPG_BAND         = $band_rows"
 close $file
 puts [exec cat $::env(WORK_HOME)/floorplan.mk]
