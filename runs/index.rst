@@ -20,6 +20,7 @@ Run    Level     Stage      RTL / flow         WNS (ps)  TNS (ps)    Hold    Ove
 R01    spg_lane  placement  4 taps, 5691ee4    -97.2     -6,757.9    -       -         -      6,699
 R02    spg_lane  placement  3 taps, e4ee7bb    -6.2      -39.5       -       -         -      5,641
 R03    spg_top   global     c7d7226            diverged  -           -       -         -      -
+R04    spg_top   placement  0fdb7d9            -541.7    -27,391     -       -         -      3,783
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree. R01 and R02 ran with the flow
@@ -28,5 +29,6 @@ scripts that c7d7226 committed, before their comments were edited.
 2. Records
 ==========
 
-The records of the runs that decided something are ``r01_lane_taps.rst``,
-``r03_top_divergence.rst`` and the ones that follow them.
+The records of the runs that decided something are ``r01_lane_taps.rst``
+(R01 and R02), ``r03_top_divergence.rst`` and ``r04_top_placed.rst``. The
+area of a top run is its own standard-cell area.
