@@ -37,8 +37,8 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets are asynchronous and enter through the reset synchronizer of
-# their domain, so only the wire to its first stage is bounded
+# Both resets are asynchronous and enter only the two stages of their
+# domain's reset synchronizer, so only those wires are bounded
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 

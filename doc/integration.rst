@@ -53,10 +53,31 @@ nothing was added to reach a size.
 2.2 Top
 -------
 
-The top's own logic synthesized to 22,679 cells, with 4,571 flops and
-3,261 um2 of cell area after scan replacement, 21.5% of the cells SLVT. That
-is above the planned 12,000 cells. 2,112 of the flops are the mirrors of the
-lanes' registers in ``spg_regs``, which answer APB reads.
+The top's own logic has 5,323 flops, 2,112 of them the mirrors of the lanes'
+registers in ``spg_regs``, which answer APB reads. Its scan netlist has
+3,605 um2 of cells, against the planned 12,000 cells. ``flow/spg_top/size.tcl``
+derives the floorplan from that netlist and the lane's abstract. Each cell is
+given to a column when its fan-in cone reaches only that column's registers,
+lane pins or SRAM inputs, and to the spine otherwise. The results are in the
+following table.
+
+=======================================  =======================
+Item                                     Value
+=======================================  =======================
+cell area, each column                   339 to 340 um2
+cell area, spine                         2,248 um2
+rows at 53% of the cell area             6,802 um2
+column width                             25.92 um
+column north rows                        14.58 um deep
+spine width                              32.83 um
+plain channels                           4.32 um
+DAC rows, north band                     two rows each
+die                                      759.456 x 153.630 um
+outline                                  4.94:1
+=======================================  =======================
+
+The spine is wider than the plan's 18 um because the lane register mirrors
+and their read multiplexer are spine logic.
 
 3. Lane port budgets
 ====================

@@ -323,6 +323,10 @@ because no ASAP7 scan flop has an asynchronous reset.
 - An APB reset alone (``apb_presetn``) drops any pending access and leaves
   pattern generation running.
 
+In scan mode the second stage of each reset synchronizer loads the reset
+port directly, so the tester's reset reaches the domain one clock later from
+a register and no combinational path runs from the port into the domain.
+
 6.3 APB crossing
 ----------------
 
@@ -372,13 +376,16 @@ north. From west to east the core holds L0, column 0/1, L1, channel, L2,
 column 2/3, L3, spine, L4, column 4/5, L5, channel, L6, column 6/7, L7.
 Lanes are not mirrored. Each column holds its pair's two pattern memories
 stacked upright, pins facing west, with rows at its north end for the pair's
-memory controllers and feed and collect registers. The spine holds the APB
+memory controllers, the column's registered copy of the APB access and read
+data, and the feed and collect registers, one set a lane. The spine holds the APB
 slave, registers, SSC and jitter engines, the jitter memory and the
 sequencer, under the core_clk, APB, trigger and marker pins. Two rows along
 the south edge hold the DAC port buffers. Plain channels are at most 10 um.
 
-The sizes are derived from the first synthesis in the integration notes,
-which record the cell counts, the lane core and the die.
+Two rows along the north edge, above the lanes, hold each lane's scan port
+buffers and scan-out gates. The sizes are derived from the synthesized
+netlist in the integration notes, which record the cell counts, the lane
+core and the die.
 
 7.2 Lane
 --------
@@ -442,8 +449,8 @@ Falling-edge flops lead their chains. A lane has 5,502 flops. 217 of them
 are on core_clk (the 152-flop falling-edge rank and 65 read-data capture
 flops), so the lane needs one core_clk chain and 16 lane_clk chains at 350
 flops. It has 20 chain ports, which leaves room for growth. The top has
-4,571 flops, nearly all on core_clk, so it needs 14 core_clk chains and one
-apb_clk chain, and has 16 ports of its own. The top has 176 ``scan_in`` and
+5,323 flops, 98 of them on apb_clk, so it needs 15 core_clk chains and one
+apb_clk chain, and uses all 16 ports of its own. The top has 176 ``scan_in`` and
 ``scan_out`` ports. In shift
 mode ``scan_clk`` is created on every clock port. Sign-off's shift mode holds
 the flops' scan-enable pins at 1 and leaves the clock gates' test enables

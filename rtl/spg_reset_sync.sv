@@ -15,12 +15,14 @@ module spg_reset_sync (
   logic reset_first;
   logic reset_second;
 
+  // In scan mode the second stage takes the tester's reset directly. The
+  // domain then sees it one clock later from a register, so no path runs
+  // from the port through a bypass gate to every register of the domain.
   always_ff @(posedge clk) begin
     reset_first  <= rst_in_n;
-    reset_second <= reset_first;
+    reset_second <= scan_mode ? rst_in_n : reset_first;
   end
 
-  // Tester drives the reset directly in scan mode
-  assign rst_n = scan_mode ? rst_in_n : reset_second;
+  assign rst_n = reset_second;
 
 endmodule

@@ -356,6 +356,39 @@ module spg_top (
   end
 
   // --------------------------------------------------------------------------
+  // Column access copies
+  // --------------------------------------------------------------------------
+  // The spine's access registers reach each column by a full-cycle wire and
+  // the pattern controllers decode the column's copy. A copy loads only on a
+  // request to its own pair, which also keeps synthesis from sharing it. The
+  // write data needs no copy because the controllers only load it.
+  logic [7:0]       ctrl_done;
+  logic [7:0][31:0] ctrl_rdata;
+
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    logic        access_write;
+    logic [7:0]  access_word;
+    logic        access_high;
+    logic [31:0] return_rdata;
+
+    always_ff @(posedge core_clk) begin
+      if (pm_valid[2*column] || pm_valid[2*column+1]) begin
+        access_write <= mem_write;
+        access_word  <= pm_word;
+        access_high  <= pm_high;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (ctrl_done[2*column]) begin
+        return_rdata <= ctrl_rdata[2*column];
+      end else if (ctrl_done[2*column+1]) begin
+        return_rdata <= ctrl_rdata[2*column+1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pattern memories
   // --------------------------------------------------------------------------
   logic [7:0][63:0] pm_rdata;
@@ -366,21 +399,41 @@ module spg_top (
     logic        ram_ce;
     logic        ram_we;
     logic [63:0] ram_wd;
+    logic        access_valid;
+    logic        return_done;
+    logic [7:0]  length;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_sync_n) begin
+        access_valid <= 1'b0;
+        return_done  <= 1'b0;
+      end else begin
+        access_valid <= pm_valid[lane];
+        return_done  <= ctrl_done[lane];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      length <= pm_len[8*lane +: 8];
+    end
+
+    assign pm_done[lane]               = return_done;
+    assign pm_acc_rdata[32*lane +: 32] = g_column[lane/2].return_rdata;
 
     spg_pattern_ctrl u_pattern_ctrl (
       .clk       (core_clk),
       .rst_n     (core_rst_sync_n),
       .lane_arm  (feed_arm[lane]),
       .credit    (collect_credit[lane]),
-      .pm_len    (pm_len[8*lane +: 8]),
+      .pm_len    (length),
       .pm_rvalid (pm_rvalid[lane]),
-      .acc_valid (pm_valid[lane]),
-      .acc_write (mem_write),
-      .acc_word  (pm_word),
-      .acc_high  (pm_high),
+      .acc_valid (access_valid),
+      .acc_write (g_column[lane/2].access_write),
+      .acc_word  (g_column[lane/2].access_word),
+      .acc_high  (g_column[lane/2].access_high),
       .acc_wdata (mem_wdata),
-      .acc_done  (pm_done[lane]),
-      .acc_rdata (pm_acc_rdata[32*lane +: 32]),
+      .acc_done  (ctrl_done[lane]),
+      .acc_rdata (ctrl_rdata[lane]),
       .waiting   (pm_waiting[lane]),
       .ram_addr  (ram_addr),
       .ram_ce    (ram_ce),

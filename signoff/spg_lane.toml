@@ -5,6 +5,10 @@
 include = "signoff/spg_lane.limits.toml"
 design  = "designs/spg_lane.json"
 
+# lane_clk comes from the core_clk PLL with a fixed offset of 40 to 160 ps, and
+# every transfer between them is timed through the falling-edge rank
+related_clocks = [["core_clk", "lane_clk"]]
+
 [files]
 synth = "build/flow/spg_lane/results/asap7/spg_lane/base/1_synth.v"
 odb   = "build/flow/spg_lane/results/asap7/spg_lane/base/6_final.odb"

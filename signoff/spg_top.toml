@@ -5,6 +5,10 @@
 include = "signoff/spg_top.limits.toml"
 design  = "designs/spg_top.json"
 
+# The lane clocks come from the core_clk PLL with a fixed offset of 40 to
+# 160 ps, and every transfer between them is timed through the lanes' ranks
+related_clocks = [["core_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3", "lane_clk4", "lane_clk5", "lane_clk6", "lane_clk7"]]
+
 [files]
 synth = "build/flow/spg_top/results/asap7/spg_top/base/1_synth.v"
 odb   = "build/flow/spg_top/results/asap7/spg_top/base/6_final.odb"

@@ -154,7 +154,8 @@ module spg_tb;
   // --------------------------------------------------------------------------
   // Reporting
   // --------------------------------------------------------------------------
-  int errors = 0;
+  int errors  = 0;
+  bit judging = 1'b0;
 
   task automatic fail(string message);
     errors++;
@@ -303,7 +304,9 @@ module spg_tb;
 
   // Word k leaves at lane edge k and is sampled half a period later.
   for (genvar n = 0; n < LANES; n++) begin : g_check
-    always @(negedge lane_clk[n]) check_lane(n, dac[n]);
+    always @(negedge lane_clk[n])
+      if (judging)
+        check_lane(n, dac[n]);
   end
 
   // --------------------------------------------------------------------------
@@ -320,6 +323,13 @@ module spg_tb;
   int         turn_cycles [$];
 
   always @(negedge core_clk) begin
+    if (judging)
+      check_marks();
+    mark_prev = mark_out;
+    stat_prev = stat_out;
+  end
+
+  task automatic check_marks();
     if (mark_out[0] === 1'b1) begin
       if (mark_prev[0] === 1'b1)
         fail("mark_out[0] high for two cycles");
@@ -343,9 +353,7 @@ module spg_tb;
       fail($sformatf("mark_out %b stat_out %b during core reset", mark_out, stat_out));
     if (trace && (stat_out !== stat_prev || mark_out !== mark_prev))
       $display("trace cycle %0d: stat_out %b mark_out %b", cyc, stat_out, mark_out);
-    mark_prev = mark_out;
-    stat_prev = stat_out;
-  end
+  endtask
 
   // Both resume just after a core edge, once cyc holds that edge's number.
   task automatic wait_cycles(int count);
@@ -636,14 +644,28 @@ module spg_tb;
   // --------------------------------------------------------------------------
   bit running = 1'b0;
 
+  // Flops start at unknown values in gate-level runs. Nothing is judged until
+  // the reset has passed the synchronizers and cleared the outputs. Both
+  // resets are also held for three apb_clk edges to keep the APB side from
+  // raising a stray request after the core leaves reset.
   task automatic power_up();
     shadow_reset();
     expect_none_all();
     core_rst_n  = 1'b0;
     apb_presetn = 1'b0;
-    wait_cycles(24);
+    fork
+      begin
+        wait_cycles(16);
+        judging       = 1'b1;
+        outputs_quiet = 1'b1;
+        wait_cycles(8);
+      end
+      repeat (3) @(posedge apb_clk);
+    join
+    wait_cycles(1);
     #0.3;
-    core_rst_n = 1'b1;
+    outputs_quiet = 1'b0;
+    core_rst_n    = 1'b1;
     @(posedge apb_clk);
     #2;
     apb_presetn = 1'b1;

@@ -4,8 +4,7 @@
 
 # Synthesis keeps hierarchical names on flops only, so a logic cell goes to
 # the column whose registers, lane pins or SRAM pins its fan-in cone feeds.
-# Cells that feed more than one column, and the feed registers that synthesis
-# merged across lanes, are left out and belong to the spine.
+# Cells that feed more than one column are left out and belong to the spine.
 
 proc sequential {inst} {
   expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]}
@@ -48,6 +47,9 @@ proc assign_columns {} {
                                     [regexp {^collect_[a-z]+\\?\[([0-7])\\?\]} $name -> lane])} {
       set column_of($name) [expr {$lane / 2}]
       claim_inputs $inst [expr {$lane / 2}] 0
+    } elseif {[sequential $inst] && [regexp {^g_column\\?\[([0-3])\\?\]} $name -> column]} {
+      set column_of($name) $column
+      claim_inputs $inst $column 0
     }
   }
 }

@@ -38,7 +38,11 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 800
 
-export SCAN_EXCLUDE   = *sync_first* *reset_first* *reset_second*
+# Feed registers stay one per lane, see feed_keep.tcl
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/feed_keep.tcl
+
+# A reset synchronizer's second stage takes the name of its output rst_n
+export SCAN_EXCLUDE   = *sync_first* *reset_first* *reset_second* *reset_sync.rst_n*
 export POST_SYNTH_TCL = $(SPG_ROOT)/flow/common/scan_swap.tcl
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 # the even lane's at the bottom. The jitter memory stands at the foot of the
 # spine.
 foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   if {[regexp {^g_memory\\?\[([0-7])\\?\]\.} $name -> lane]} {
     set x [expr {[lindex $::env(SPG_COLUMN_X) [expr {$lane / 2}]] + $ram_offset}]
