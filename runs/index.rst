@@ -21,6 +21,7 @@ R01    spg_lane  placement  4 taps, 5691ee4    -97.2     -6,757.9    -       -  
 R02    spg_lane  placement  3 taps, e4ee7bb    -6.2      -39.5       -       -         -      5,641
 R03    spg_top   global     c7d7226            diverged  -           -       -         -      -
 R04    spg_top   placement  0fdb7d9            -541.7    -27,391     -       -         -      3,783
+R05    spg_top   placement  e742536            -453.4    -14,880.5   -       -         -      -
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree. R01 and R02 ran with the flow
@@ -30,5 +31,5 @@ scripts that c7d7226 committed, before their comments were edited.
 ==========
 
 The records of the runs that decided something are ``r01_lane_taps.rst``
-(R01 and R02), ``r03_top_divergence.rst`` and ``r04_top_placed.rst``. The
+(R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst`` and ``r05_top_timing.rst``. The
 area of a top run is its own standard-cell area.
