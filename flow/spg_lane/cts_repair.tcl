@@ -2,7 +2,7 @@
 # cts_repair.tcl : rank offset, true latency window and repair
 # ============================================================================
 
-set rank_target 140
+set rank_target 115
 set delay_cell  BUFx2_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
@@ -68,9 +68,11 @@ puts [format "cts repair: lane_clk mean %.1f ps, rank mean %.1f ps, offset %.1f 
 # the rank sits 100 ps (plus or minus 60) after the lane registers. They are
 # SLVT like the tree buffers: an RVT chain lost 60% of its delay at the fast
 # corner, against 36% for the lane tree, and took the offset from 94 ps to
-# 5 ps. An SLVT chain still scales a little more than the lane tree, whose
-# wires take a larger share, so 127 ps at the slow corner gave 51 ps at the
-# fast one. The slow-corner aim leaves the two ends of the window equal room.
+# 5 ps. The aim is an estimate at the slow corner: after extraction the lane
+# tree came out 30 ps faster than estimated and the chain unchanged, so an
+# aim of 140 ps gave 179 ps routed. Two buffers taken out of that routed
+# chain in the timer gave 131, 87 and 62 ps at SS, TT and FF, which leaves
+# both ends of the window about the same room.
 set added 0
 while {$rank - $lane < $rank_target - 5 && $added < 60} {
   insert_buffer -buffer_cell $delay_cell -net [get_nets core_clk] \
