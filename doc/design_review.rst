@@ -13,8 +13,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each fault that could be shown is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification and the test or run that covers it. Findings R1 to R12 come
-from the first review, S1 to S4 from a second reading of the plan, and S5
-from writing the top's constraints.
+from the first review, S1 to S4 from a second reading of the plan, S5
+from writing the top's constraints, and S6 from the lane's clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,9 @@ from writing the top's constraints.
      - Tree targets derived from the output budgets: lane_clk about 290 ps,
        marker and status registers at most 300 ps, rank about 390 ps
        (specification 8.1).
-     - ``scripts/clock_tree.tcl`` and port timing after the clock tree (not
-       built yet)
+     - ``scripts/clock_tree.tcl`` and port timing after the clock tree.
+       Routed lane: lane_clk insertion 251 ps at SS, DAC output setup slack
+       +218 ps at SS at the lane level. The top's tree is not built yet
    * - S5
      - The top times each DAC output against its lane_clk, but no top
        register is clocked by a lane_clk, so the output delay has no
@@ -157,5 +158,12 @@ from writing the top's constraints.
      - high
      - Open. Either the lane tree is held to about 170 ps, or the DAC outputs
        are timed against a lane register reference. To be settled with the
-       clock trees.
+       top's clock tree. The routed lane's tree is 251 ps at SS.
      - port timing of the top after the clock tree (not built yet)
+   * - S6
+     - In shift, the port budgets count from the mean scan_clk arrival, which
+       the lane_clk registers set, while the read-data capture flops sit one
+       rank offset later on the core_clk tree. Their hold was -52 ps.
+     - medium
+     - Shift-mode hold repair after the tree (``flow/spg_lane/shift_hold.tcl``).
+     - shift-mode hold in the lane's sign-off run: +9.2 ps at FF

@@ -15,8 +15,11 @@ written in a session with only that corner loaded, because with several
 corners loaded the fast view takes the slow corner's clock-to-output and hides
 hold misses at the top. The views are written from an SDC without a driving
 cell on the clock ports, since the timing model would otherwise count the
-driver into every arc. The lane is routed on M1 to M5 and has its supply pins
-on M5. The top joins them from M6.
+driver into every arc. The routed views are written from the lane's final
+database with its extracted parasitics, into ``views_routed``. The lane is
+routed on M1 to M5 and has its supply pins on M5. The top joins them from
+M6. The top still reads the views of the placed lane, which its current
+placement was made with.
 
 The RTL of the lane stays in the top's file list, so the top's bench
 exercises all eight instances. The top instantiates ``spg_lane`` with no

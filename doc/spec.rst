@@ -425,6 +425,11 @@ centred tree. The clock-tree targets are derived from the output budgets:
 - The interface rank then sits at 390 ps of core_clk, 100 ps after the lane
   registers, which keeps the skew limit.
 
+The rank's core_clk arrival is set by a chain of SLVT buffers at the core_clk
+root of the lane. The offset shrinks from the slow to the fast corner,
+because the chain is mostly cell delay while the lane tree carries more
+wire, so the chain is aimed at about 115 ps at SS from the extracted tree.
+
 8.2 Hold buffers and Vt
 -----------------------
 
@@ -447,8 +452,12 @@ reset synchronizers, which are listed with their reason. Chains hold at most
 350 flops and never mix clock trees, so no lockup latch is needed.
 Falling-edge flops lead their chains. A lane has 5,502 flops. 217 of them
 are on core_clk (the 152-flop falling-edge rank and 65 read-data capture
-flops), so the lane needs one core_clk chain and 16 lane_clk chains at 350
-flops. It has 20 chain ports, which leaves room for growth. The top has
+flops), so the lane needs one core_clk chain and at least 16 lane_clk chains
+at 350 flops. It uses all 20 chain ports, so that every port carries a
+chain: one core_clk chain of 217 flops, rank first, and 19 lane_clk chains
+of 278 or 279 flops. In shift, the inputs count from the mean scan_clk
+arrival, which the lane_clk registers set, so the read-data inputs carry
+hold buffers to reach the core_clk capture flops one rank offset later. The top has
 5,323 flops, 98 of them on apb_clk, so it needs 15 core_clk chains and one
 apb_clk chain, and uses all 16 ports of its own. The top has 176 ``scan_in`` and
 ``scan_out`` ports. In shift

@@ -22,14 +22,19 @@ R02    spg_lane  placement  3 taps, e4ee7bb    -6.2      -39.5       -       -  
 R03    spg_top   global     c7d7226            diverged  -           -       -         -      -
 R04    spg_top   placement  0fdb7d9            -541.7    -27,391     -       -         -      3,783
 R05    spg_top   placement  e742536            -453.4    -14,880.5   -       -         -      -
+R06    spg_lane  GDS        0fdb7d9            +7.7      0           +9.2    0         0      5,882
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
-Hold is not judged before the clock tree. R01 and R02 ran with the flow
+Hold is not judged before the clock tree. R06's timing is sign-off's, with
+extracted parasitics: the worst setup of both modes at SS and the worst hold
+of both modes at FF. Its DRC count is the router's final count, and the
+sign-off deck passed. R01 and R02 ran with the flow
 scripts that c7d7226 committed, before their comments were edited.
 
 2. Records
 ==========
 
 The records of the runs that decided something are ``r01_lane_taps.rst``
-(R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst`` and ``r05_top_timing.rst``. The
+(R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst``, ``r05_top_timing.rst``
+and ``r06_lane_routed.rst``. The
 area of a top run is its own standard-cell area.

@@ -12,7 +12,7 @@ pre-emphasis FIR and 1/16-UI interpolation. The lane partition `spg_lane` is
 hardened once and placed eight times under `spg_top`, which holds the APB4
 port, the modulation engines, the trigger sequencer and nine SRAMs.
 
-![Placed lane](runs/pictures/spg_lane_place.png)
+![Placed top, with the eight lanes as blocks](runs/pictures/spg_top_place.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the sizes and budgets in `doc/integration.rst`, and the
@@ -20,10 +20,11 @@ review findings in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. It is at the trial-netlist stage: full-size
-RTL, a passing self-checking bench, constraints by mode, and both levels placed
-at 888.889 ps. Scan stitching, clock trees, routing and the whole sign-off run
-are not done yet.
+The design is **not signed off**. Both levels have full-size RTL that passes
+the self-checking bench, with constraints by mode. The lane is scanned,
+clock-tree built, routed to GDS and through a whole sign-off run (R06). The
+top is placed (R05) but misses its placed setup target by about 410 ps, and
+its scan chains, clock tree and routing are not built. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -32,24 +33,26 @@ target is not measured yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Samples per core cycle, all lanes | 256 | 256 | bench `workload`, signoff bench at 7455df5 |
+| Samples per core cycle, all lanes | 256 | 256 | bench `workload`, sign-off bench |
 | Trigger-to-DAC latency | at most 17, equal in all lanes | 16 in every lane | bench `trigger` and every run |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 29, 18; lane 29, 18 | signoff mutants at 7455df5 |
-| RTL coverage (lines, branches) | 90%, 90% | 98.8%, 96.6% | signoff coverage at 7455df5 |
-| Lane cells | about 26,000 | 38,695 placed, FIR_TAPS 3 | R02 |
-| Top cells | about 12,000 | 22,679 synthesized | flow synthesis at c7d7226 |
-| Setup at SS, lane, placed | WNS within about -45 ps | -6.2 ps (TNS -39.5 ps) | R02 |
-| Setup at SS, top, placed | WNS within about -45 ps | - | R03 diverged |
-| Lane utilization at floorplan | 52% | 52.1% | R02, `scripts/check_floorplan.tcl` |
-| Top utilization at floorplan | 53% | - | R03 |
-| Outline | 5:1 | 4.98:1 (764.64 x 153.63 um) | R03 floorplan |
-| SLVT share | at most 25% | lane 7.1% placed, top 21.5% synthesized | R02, flow synthesis |
-| Hold in both modes at SS, TT and FF | no violation | - | needs the clock tree |
-| Hold buffers and delay cells | under 8% of cell area | - | needs routing |
-| Crossing slack at both window ends | met at SS, TT, FF | - | needs the clock tree |
-| Clock skew, insertion | 80 / 100 ps, 350 / 595 ps | - | needs the clock tree |
-| Static IR drop | 1% lane, 1% top | - | needs routing |
-| Scan chains | at most 350 flops | - | not stitched yet |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 29, 18; lane 29, 18 | sign-off mutants at 7455df5 |
+| RTL coverage (lines, branches) | 90%, 90% | 98.8%, 96.6% | sign-off coverage at 7455df5 |
+| Lane cells | about 26,000 | 41,410 routed, FIR_TAPS 3 | R06 |
+| Top cells | about 12,000 | 28,053 placed, with macros | R05 |
+| Setup at SS, lane | no violation | +7.7 ps func, +657 ps shift | R06, sign-off |
+| Hold, lane, SS/TT/FF | no violation | +31.8/+18.9/+10.3 ps func, +9.2 ps shift at FF | R06, sign-off |
+| Setup at SS, top, placed | WNS within about -45 ps | -453.4 ps (TNS -14,880.5 ps) | R05 |
+| Lane utilization | 52% at floorplan | 52.1% at floorplan, 54.6% routed | R02, R06 |
+| Top utilization at floorplan | 53% | 53% of 6,802 um2 of rows | R05 `size.tcl` |
+| Outline | 5:1 | 4.94:1 (759.456 x 153.630 um) | R05 |
+| SLVT share | at most 25% | lane 9.97% routed, top 13.0% placed | R06, R05 |
+| Hold buffers and delay cells | under 8% of cell area | lane 1.61% | R06, `scripts/hold_share.tcl` |
+| Crossing slack at both window ends | met at SS, TT, FF | lane worst +37.5 ps (SS, 40 ps end) | R06, `scripts/crossing_slack.tcl` |
+| Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 250.9 ps, skew 62.3 ps at SS | R06, `scripts/clock_tree.tcl` |
+| Rank offset (core_clk after lane_clk) | 100 +/- 60 ps | 179.2 ps at SS (miss), 121.8 TT, 90.3 FF | R06 |
+| Top clock tree, skew across the hierarchy | 100 ps, 595 ps | - | not built |
+| Static IR drop | 1% lane, 1% top | lane 0.26% (1.8 mV) at 16.9 mW | R06, sign-off ir |
+| Scan chains | at most 350 flops | lane 20 chains, longest 279 | R06, `scripts/scan_shift.sh` |
 
 ## Tools
 
