@@ -153,8 +153,14 @@ top-function:
 	@mkdir -p $(CI)
 	signoff run signoff/spg_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/top_function
 
-lane-early: $(BUILD)/spg_lane/place.done
-	signoff run signoff/spg_lane.toml --early $(call results,spg_lane)/3_place.odb --out $(CI)/lane_early
+# The functional SDC bounds the chain ports, so early sign-off reads the
+# placed lane with its chains stitched
+$(BUILD)/spg_lane/scan.done: $(BUILD)/spg_lane/place.done flow/spg_lane/scan_stitch.tcl flow/spg_lane/scan_only.tcl
+	$(call orfs,spg_lane) run RUN_SCRIPT=$(ROOT)/flow/spg_lane/scan_only.tcl RUN_LOG_NAME_STEM=3_scan
+	touch $@
+
+lane-early: $(BUILD)/spg_lane/scan.done
+	signoff run signoff/spg_lane.toml --early $(call results,spg_lane)/3_scan.odb --out $(CI)/lane_early
 
 top-early: $(BUILD)/spg_top/synth.done
 	signoff run signoff/spg_top.toml --early $(call results,spg_top)/1_synth_scan.v --out $(CI)/top_early
