@@ -21,10 +21,20 @@ review findings in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. Both levels have full-size RTL that passes
-the self-checking bench, with constraints by mode. The lane is scanned,
-clock-tree built, routed to GDS and through a whole sign-off run (R06). The
-top is placed (R05) but misses its placed setup target by about 410 ps, and
-its scan chains, clock tree and routing are not built. The RTL is not frozen.
+the self-checking bench, with constraints by mode.
+
+- `spg_lane` is scanned, clock-tree built and routed to GDS (R06, built with
+  the flow of 0fdb7d9). A whole `signoff run signoff/spg_lane.toml` on that
+  database gave **SIGNOFF PASS** (26 checks, recorded in `runs/signoff.csv`,
+  with the configuration, SDC and bench of 6514d6b). One of the project's own
+  targets still fails there: the rank offset is 179.2 ps at SS against
+  100 +/- 60 ps. The delay chain is now aimed at 115 ps, and the lane has not
+  been routed again with that aim.
+- `spg_top` is placed (R05) and misses its placed setup target by about
+  410 ps. Its scan chains, clock tree, routing and GDS are not built, so it
+  has had no whole sign-off run.
+
+The open items are listed in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and measured results
 
