@@ -23,6 +23,7 @@ R03    spg_top   global     c7d7226            diverged  -           -       -  
 R04    spg_top   placement  0fdb7d9            -541.7    -27,391     -       -         -      3,783
 R05    spg_top   placement  e742536            -453.4    -14,880.5   -       -         -      -
 R06    spg_lane  GDS        0fdb7d9            +7.7      0           +9.2    0         0      5,882
+R07    spg_top   global     e742536            -622.5    -634,182    -       -         -      -
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree. R06's timing is sign-off's, with
@@ -35,6 +36,7 @@ scripts that c7d7226 committed, before their comments were edited.
 ==========
 
 The records of the runs that decided something are ``r01_lane_taps.rst``
-(R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst``, ``r05_top_timing.rst``
-and ``r06_lane_routed.rst``. The
+(R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst``, ``r05_top_timing.rst``,
+``r06_lane_routed.rst`` and ``r07_top_fences.rst``. R07's figures are from
+before legalization, with fence scripts that were not kept. The
 area of a top run is its own standard-cell area.
