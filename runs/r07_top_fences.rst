@@ -2,9 +2,9 @@
 .. r07_top_fences.rst : column fences tried and withdrawn
 .. ============================================================================
 
-=====================================
+=======================================
 R07: column fences, tried and withdrawn
-=====================================
+=======================================
 
 R05's worst paths launch the SRAM addresses from column logic that global
 placement had moved out of the columns. R07 fenced each column's row areas,
