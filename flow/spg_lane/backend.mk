@@ -74,15 +74,18 @@ lane-scan-shift: $(BUILD)/spg_lane/final.done
 
 measure = CHECK_ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME)
 
+# Every script runs, and the target fails if any of them failed
 lane-measure: $(BUILD)/spg_lane/final.done
 	@mkdir -p $(LANE_CHECKS)
+	set -o pipefail; status=0; \
 	for corner in SS TT FF; do \
-	  $(measure) CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl | tee $(LANE_CHECKS)/clock_tree_$$corner.log; \
-	  $(measure) CORNER=$$corner $(OPENROAD) scripts/crossing_slack.tcl | tee $(LANE_CHECKS)/crossing_$$corner.log; \
-	done
-	$(measure) $(OPENROAD) scripts/hold_share.tcl  | tee $(LANE_CHECKS)/hold_share.log
-	$(measure) $(OPENROAD) scripts/vt_share.tcl    | tee $(LANE_CHECKS)/vt_share.log
-	$(measure) $(OPENROAD) scripts/utilization.tcl | tee $(LANE_CHECKS)/utilization.log
+	  $(measure) CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl | tee $(LANE_CHECKS)/clock_tree_$$corner.log || status=1; \
+	  $(measure) CORNER=$$corner $(OPENROAD) scripts/crossing_slack.tcl | tee $(LANE_CHECKS)/crossing_$$corner.log || status=1; \
+	done; \
+	$(measure) $(OPENROAD) scripts/hold_share.tcl  | tee $(LANE_CHECKS)/hold_share.log  || status=1; \
+	$(measure) $(OPENROAD) scripts/vt_share.tcl    | tee $(LANE_CHECKS)/vt_share.log    || status=1; \
+	$(measure) $(OPENROAD) scripts/utilization.tcl | tee $(LANE_CHECKS)/utilization.log || status=1; \
+	exit $$status
 
 lane-signoff: $(BUILD)/spg_lane/final.done
 	@mkdir -p build/laneback

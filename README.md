@@ -83,9 +83,11 @@ build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: sign-off's lock, design, bench and mutants at both levels, the lane through placement, early sign-off at both levels, the floorplan check |
+| `make -j3 ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants at both levels, the lane through placement and scan stitching, the top through floorplan, early sign-off and the floorplan check at both levels |
 | `make lane-place`, `make top-place` | one level through detailed placement, under `build/flow/` |
-| `make checks` | the own scripts on the current databases |
+| `make lane-cts lane-grt lane-route lane-final lane-views-routed` | the lane's back end to GDS and its routed views |
+| `make lane-scan-shift lane-measure lane-signoff` | the scan shift simulation, the own measurement scripts and a whole sign-off run on the routed lane |
+| `scripts/reset_xcheck.sh` | the four-state reset simulation of the RTL |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases/` |
 
 `build/` should be a link to a folder outside the checkout.
