@@ -158,9 +158,12 @@ the top's placed timing, and S8 from the top's clock tree.
        210 ps) and the lane's own 250 ps tree. After the top's clock tree the
        DAC outputs missed setup by 326 ps at SS.
      - high
-     - Open. The DAC register must leave the lane for rows at the top's south
-       edge on a short lane_clk branch, or the lane's lane_clk tree must come
-       down to about 100 ps. Both change the architecture and are not done.
+     - Open. The DAC word is to be registered again in rows at the top's
+       south edge, on a lane_clk tree of its own, which adds one lane_clk
+       cycle (17 in all). The output budget then counts from those
+       registers' mean arrival, so their tree can sit near the core_clk
+       registers' mean, as shift hold at the DAC outputs needs. This changes
+       both levels and is not done.
      - port timing of the top after the clock tree (``flow/spg_top/cts_repair.tcl``
        log), top sign-off slack
    * - S6

@@ -46,6 +46,18 @@ unscanned.
   columns, which cross the lanes on M6 and M7, lost several hundred ps.
   Repair took 44 minutes and stopped short.
 
+The worst DAC path of lane 3 on this database (placement parasitics, SS)
+shows where the time goes:
+
+::
+
+    162.0 ^ lane_clk3 (in)                      source latency 160 ps
+    371.8 ^ lane_clk3_delay_07756/Y             9 balance buffers, 209.8 ps
+    828.3 v u_lane3/dac_code[15] (spg_lane)     lane view arc 455.4 ps
+    848.6 v dac_code3[15] (out)                 port buffer
+    546.9   data required time                  capture at 40 ps, 355 ps budget
+   -301.8   slack (VIOLATED)
+
 3. Result
 =========
 
