@@ -39,9 +39,11 @@ the self-checking bench, with constraints by mode.
   lane_clk insertion measured from the top's ports is about 410 to 480 ps
   (review S5 and S8). Both need the DAC register moved to the top's south
   rows, an architecture change that is not made.
-- `make signoff` builds every level from a clean checkout. One such run, from
-  12028de onward, built the lane to GDS and its routed views in 53 minutes and
-  was stopped in the top's clock tree.
+- `make signoff` builds every level from a clean checkout. The latest such
+  run, of 4ea2716, built the lane to GDS and its routed views in 56 minutes
+  and the top through its clock tree in 17 more, with the same slack as R10
+  after the tree (-325.8 ps setup, +5.4 ps hold). It was stopped in the top's
+  global route, so no run has yet reached the top's GDS.
 
 The open items are listed in `signoff/pending`. The RTL is not frozen.
 
