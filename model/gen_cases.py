@@ -271,10 +271,13 @@ def case_underflow(taps_count):
 
 # The table holds a half-sine bump in points 0 to 15 and zeros elsewhere. At
 # this SJ_FREQ w(1) is point 5, which lies in table word 2 rather than word 0.
+# Every word is written, zeros included, because the run sweeps the whole
+# table and the jitter memory is not cleared at power-up.
 def case_ssc(taps_count):
     points = [int(round(3000 * math.sin(math.pi * point / 16))) & 0xFFFF
               for point in range(16)]
     jitter = [points[2 * k] | points[2 * k + 1] << 16 for k in range(8)]
+    jitter += [0] * (256 - len(jitter))
     lanes = {
         1: Lane(ctrl=ctrl_word(order=3, ssc=1, sj=1)),
         6: Lane(ctrl=ctrl_word(pam3=1, order=4, ssc=1, sj=1), rate=RATE_PAM3),

@@ -26,10 +26,10 @@ the self-checking bench, with constraints by mode.
 - `spg_lane` is scanned, clock-tree built and routed to GDS (R09, flow of
   f5396de). A whole `signoff run signoff/spg_lane.toml` on that database, with
   the bench of 00a232c, gave **SIGNOFF PASS** (27 checks), and every own
-  measurement of the lane passes. With the bench of 3b02d50, whose `ssc` run
-  now reads the second SJ point from another table word, gatesim fails that
-  run on both lane netlists while the RTL passes it; the cause is not found
-  and the run stays in as a listed miss.
+  measurement of the lane passes. The bench's `ssc` case of 3b02d50 swept
+  jitter-table words that it never wrote, so it passed only where the memory
+  started at zero (the RTL run) and failed gatesim, which starts it at ones
+  or random values. The case now writes every table word.
 - `spg_top` is placed (R08) and meets its placed setup target (WNS -1.0 ps at
   SS). Its scan chains and clock tree are built and it is globally routed
   without overflow (R10), but setup is -653.6 ps and hold -344.6 ps at global
