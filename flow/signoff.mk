@@ -39,10 +39,12 @@ top-measure: top-final
 flat = STAGE=routed TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
        LANE_NETLIST=$(LANE_FINAL).v LANE_SPEF=$(LANE_FINAL).spef FLOW_HOME=$(FLOW_HOME)
 
+FLAT_CORNERS ?= SS TT FF
+
 flat-measure: lane-final top-final
 	@mkdir -p $(FINAL)/flat
 	set -o pipefail; status=0; \
-	for corner in SS TT FF; do \
+	for corner in $(FLAT_CORNERS); do \
 	  for mode in func shift; do \
 	    $(flat) CORNER=$$corner MODE=$$mode $(STA) scripts/flat_timing.tcl \
 	      | tee $(FINAL)/flat/timing_$${mode}_$$corner.log || status=1; \
@@ -54,27 +56,53 @@ flat-measure: lane-final top-final
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every step runs with its log under build/final and adds its name to the
-# list of failures if it fails. The top's check levels reads the lane's
-# whole run from its default folder under build/signoff, so neither run is
+# Every step is a target of its own with its log under build/final. A step
+# that fails leaves a .failed mark, and the signoff target fails if any mark
+# is there. The steps run side by side (SIGNOFF_JOBS at once), except that
+# the top's run follows the lane's, since its check levels reads the lane's
+# whole run from its default folder under build/signoff; neither run is
 # given --out. A run that ends OPEN exits with 0 but is not signed off, so
 # its last line is read instead.
-step   = $(2) > $(FINAL)/$(1).log 2>&1 || echo $(1) >> $(FINAL)/failed
-signed = signoff run signoff/$(1).toml -j 4 > $(FINAL)/signoff_$(1).log 2>&1; \
-         tail -n 1 $(FINAL)/signoff_$(1).log | grep -q '^SIGNOFF PASS' || echo signoff_$(1) >> $(FINAL)/failed
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STEPS := signoff_spg_lane signoff_spg_top lane_measure top_measure \
+                 flat_SS flat_TT flat_FF scan_lane scan_top reset_rtl reset_lane reset_top
+
+step = rm -f $(FINAL)/$(1).failed; $(2) > $(FINAL)/$(1).log 2>&1 || touch $(FINAL)/$(1).failed
+signed = rm -f $(FINAL)/signoff_$(1).failed; \
+         signoff run signoff/$(1).toml -j 4 > $(FINAL)/signoff_$(1).log 2>&1; \
+         tail -n 1 $(FINAL)/signoff_$(1).log | grep -q '^SIGNOFF PASS' || touch $(FINAL)/signoff_$(1).failed
+
+.PHONY: signoff signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
+
+step-signoff_spg_lane:
+	$(call signed,spg_lane)
+step-signoff_spg_top: step-signoff_spg_lane
+	$(call signed,spg_top)
+step-lane_measure:
+	$(call step,lane_measure,$(MAKE) --no-print-directory lane-measure)
+step-top_measure:
+	$(call step,top_measure,$(MAKE) --no-print-directory top-measure)
+step-flat_SS step-flat_TT step-flat_FF: step-flat_%:
+	$(call step,flat_$*,$(MAKE) --no-print-directory flat-measure FLAT_CORNERS=$*)
+step-scan_lane:
+	$(call step,scan_lane,scripts/scan_shift.sh --top spg_lane --netlist $(LANE_FINAL).v --work $(FINAL)/scan_lane)
+step-scan_top:
+	$(call step,scan_top,scripts/scan_shift.sh --top spg_top --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --work $(FINAL)/scan_top)
+step-reset_rtl:
+	$(call step,reset_rtl,scripts/reset_xcheck.sh --work $(FINAL)/reset_rtl)
+step-reset_lane:
+	$(call step,reset_lane,scripts/reset_xcheck.sh --top spg_lane --netlist $(LANE_FINAL).v --work $(FINAL)/reset_lane)
+step-reset_top:
+	$(call step,reset_top,scripts/reset_xcheck.sh --top spg_top --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --work $(FINAL)/reset_top)
+
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff: lane-final lane-views-routed top-final
 	+@mkdir -p $(FINAL)
-	@rm -f $(FINAL)/failed
-	$(call signed,spg_lane)
-	$(call signed,spg_top)
-	$(call step,lane_measure,$(MAKE) --no-print-directory lane-measure)
-	$(call step,top_measure,$(MAKE) --no-print-directory top-measure)
-	$(call step,flat_measure,$(MAKE) --no-print-directory flat-measure)
-	$(call step,scan_lane,scripts/scan_shift.sh --top spg_lane --netlist $(LANE_FINAL).v --work $(FINAL)/scan_lane)
-	$(call step,scan_top,scripts/scan_shift.sh --top spg_top --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --work $(FINAL)/scan_top)
-	$(call step,reset_rtl,scripts/reset_xcheck.sh --work $(FINAL)/reset_rtl)
-	$(call step,reset_lane,scripts/reset_xcheck.sh --top spg_lane --netlist $(LANE_FINAL).v --work $(FINAL)/reset_lane)
-	$(call step,reset_top,scripts/reset_xcheck.sh --top spg_top --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --work $(FINAL)/reset_top)
-	@if [ -s $(FINAL)/failed ]; then echo "signoff: FAIL ($$(xargs < $(FINAL)/failed)), logs in $(FINAL)"; exit 1; fi
+	@rm -f $(FINAL)/*.failed
+	+@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
+	@failed=$$(cd $(FINAL) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | xargs); \
+	 missing=$$(for s in $(SIGNOFF_STEPS); do [ -s $(FINAL)/$$s.log ] || echo $$s; done | xargs); \
+	 if [ -n "$$failed$$missing" ]; then \
+	   echo "signoff: FAIL (failed: $${failed:-none}; no log: $${missing:-none}), logs in $(FINAL)"; exit 1; fi
 	@echo "signoff: PASS, logs in $(FINAL)"

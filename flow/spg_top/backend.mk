@@ -8,17 +8,20 @@ TOP_BACK    := TOP_BACK_END=1
 $(BUILD)/spg_top/stamps/cts.sha: FORCE
 	$(call stamp,$@,flow/spg_top/backend.cfg.mk flow/spg_top/scan_stitch.tcl flow/spg_top/cts_setup.tcl flow/spg_top/legalize.tcl \
 	                 flow/spg_top/cts_repair.tcl flow/spg_top/shift_hold.tcl)
+$(BUILD)/spg_top/stamps/eco.sha: FORCE
+	$(call stamp,$@,flow/spg_top/eco.tcl flow/spg_top/legalize.tcl)
 $(BUILD)/spg_top/stamps/route.sha: FORCE
 	$(call stamp,$@,flow/spg_top/route.cfg.mk flow/spg_top/grt_setup.tcl flow/spg_top/legalize.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 top-cts:   $(BUILD)/spg_top/cts.done
 top-grt:   $(BUILD)/spg_top/grt.done
 top-route: $(BUILD)/spg_top/route.done
+top-eco:   $(BUILD)/spg_top/eco.done
 top-final: $(BUILD)/spg_top/final.done
 
 $(BUILD)/spg_top/cts.done: $(BUILD)/spg_top/place.done $(BUILD)/spg_top/stamps/cts.sha
@@ -36,8 +39,14 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=6 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Hold and design rules are repaired on the routed database with extracted
+# parasitics; the stage reads 5_3_fillcell.odb and writes 5_route.odb
+$(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
+	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=6 run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds

@@ -1,0 +1,93 @@
+# ============================================================================
+# eco.tcl : hold and design-rule repair of the routed top
+# ============================================================================
+# Reads the filled, routed database (5_3_fillcell.odb) with extracted
+# parasitics, repairs slew, capacitance and hold at both corners, reroutes
+# only the nets whose cells changed or moved, fills again and writes
+# 5_route.odb, which the finishing step reads. The input is left unchanged,
+# so that the stage can be run again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/5_3_fillcell.odb
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+set flow_dir [pwd]
+cd [file dirname [file dirname $::env(TOP_SDC_FILE)]]
+read_sdc $::env(TOP_SDC_FILE)
+cd $flow_dir
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] legalize.tcl]
+
+proc extracted {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc summary {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -summary
+}
+
+extracted
+summary "routed, before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each instance's master and location are kept, so that the nets of every
+# new, resized or moved cell can be rerouted afterwards.
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] &&
+      [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [lindex $before($name) 1] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
+set rewired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rewired
+}
+puts "eco: $rewired nets to reroute"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The stock step's router settings
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$drt_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extracted
+summary "after repair"
+write_db $results/5_route.odb
