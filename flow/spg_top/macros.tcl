@@ -24,6 +24,36 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
+# The SRAMs' signal pins are 24 nm squares on M4 at the west edge, which the
+# router reaches only along an M4 track. At the rows' pitch their centres sat
+# 36 nm above a track, between two, and detailed routing found no path to
+# them (DRT-0255). Each SRAM is raised to the next height at which every
+# signal pin's centre lies on a track.
+proc on_track {inst y} {
+  set block [ord::get_db_block]
+  set grid  [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  if {$grid eq "NULL"} { error "macros: no M4 tracks" }
+  set tracks [$grid getGridY]
+  set first  [lindex $tracks 0]
+  set pitch  [expr {[lindex $tracks 1] - $first}]
+  set offsets {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        dict set offsets [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}] 1
+      }
+    }
+  }
+  if {[dict size $offsets] != 1} {
+    error "macros: [$inst getName] has M4 signal pins at [dict size $offsets] offsets from the track pitch"
+  }
+  set offset [lindex [dict keys $offsets] 0]
+  set raise  [expr {($first - $y - $offset) % $pitch}]
+  return [expr {$y + $raise}]
+}
+
 # Each column stacks its pair's memories upright with the pins facing west,
 # the even lane's at the bottom. The jitter memory stands at the foot of the
 # spine.
@@ -40,7 +70,7 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst setOrient R0
-  $inst setLocation [dbu $x] [dbu $y]
+  $inst setLocation [dbu $x] [on_track $inst [dbu $y]]
   $inst setPlacementStatus LOCKED
 }
 
