@@ -100,7 +100,7 @@ build.
 | `make lane-place`, `make top-place` | one level through detailed placement, under `build/flow/`; the top reads the routed lane's views, or the placed lane's with `LANE_VIEW_DIR=views` |
 | `make lane-cts lane-grt lane-route lane-final lane-views-routed` | the lane's back end to GDS and its routed views |
 | `make lane-scan-shift lane-measure lane-signoff` | the scan shift simulation, the own measurement scripts and a whole sign-off run on the routed lane |
-| `make top-cts top-grt top-route top-eco top-final` | the top's scan chains, clock tree, routing, the repair of hold and design rules on the routed database, and GDS, with the routed lanes as blocks |
+| `make top-cts top-grt top-route top-eco top-final` | the top's scan chains, clock tree, routing and GDS, with the routed lanes as blocks; `top-eco` repairs hold and design rules on the routed database into a copy that the GDS step does not read yet |
 | `make top-measure flat-measure` | the own scripts on the routed top, and flat timing and clock figures across both levels |
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, and every own script, three steps at a time (`SIGNOFF_JOBS`); logs in `build/final/` |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation of the RTL |
