@@ -2,10 +2,11 @@
 # eco.tcl : hold and design-rule repair of the routed top
 # ============================================================================
 # Reads the filled, routed database (5_3_fillcell.odb) with extracted
-# parasitics, repairs slew, capacitance and hold at both corners, reroutes
-# only the nets whose cells changed or moved, fills again and writes
-# 5_4_eco.odb. The input is left unchanged, so that the stage can be run
-# again.
+# parasitics, turns every cell whose orientation does not match its row,
+# repairs slew, capacitance and hold at both corners, reroutes only the nets
+# whose cells changed, moved or turned, fills again and writes 5_route.odb,
+# which the finishing step reads. The input is left unchanged, so that the
+# stage can be run again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -46,11 +47,35 @@ summary "routed, before repair"
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# Cells that a placement hook put down as R0 in an MX row have their supply
+# pins on the wrong rails (PSM-0069 in the final report). They are turned
+# to their row's orientation in place.
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set turn {R0 MX MX R0 MY R180 R180 MY}
+set turned 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orient $y]} continue
+  set want   [dict get $row_orient $y]
+  set orient [$inst getOrient]
+  set fits   [expr {$want eq "R0" ? $orient in {R0 MY} : $orient in {MX R180}}]
+  if {$fits} continue
+  lassign [$inst getLocation] x y
+  $inst setOrient [dict get $turn $orient]
+  $inst setLocation $x $y
+  incr turned
+}
+puts "eco: $turned cells turned to their row's orientation"
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -60,7 +85,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] &&
       [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
-      [lindex $before($name) 1] eq [$inst getLocation]} continue
+      [lindex $before($name) 1] eq [$inst getLocation] &&
+      [lindex $before($name) 2] eq [$inst getOrient]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -90,4 +116,4 @@ check_placement -verbose
 
 extracted
 summary "after repair"
-write_db $results/5_4_eco.odb
+write_db $results/5_route.odb
