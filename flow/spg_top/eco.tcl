@@ -33,7 +33,7 @@ proc summary {label} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -violators -summary
+  puts "eco: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
 }
 
 extracted
