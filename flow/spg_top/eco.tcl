@@ -71,8 +71,11 @@ foreach inst [$block getInsts] {
   set fits   [expr {$want eq "R0" ? $orient in {R0 MY} : $orient in {MX R180}}]
   if {$fits} continue
   lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
   $inst setOrient [dict get $turn $orient]
   $inst setLocation $x $y
+  $inst setPlacementStatus $status
   incr turned
 }
 puts "eco: $turned cells turned to their row's orientation"
