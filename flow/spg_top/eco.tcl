@@ -103,7 +103,9 @@ dict for {name net} $changed {
   incr rewired
 }
 puts "eco: $rewired nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The rest of the routing stays, so the changed nets meet a full die; the
+# incremental route may leave overflow that the detailed router then clears
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The stock step's router settings
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
