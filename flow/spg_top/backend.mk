@@ -41,13 +41,15 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done
 
 # Cell orientation, hold and design rules are repaired on the routed
 # database with extracted parasitics. The stage reads 5_3_fillcell.odb and
-# writes 5_route.odb, which the finishing step reads.
+# writes 5_4_eco.odb, which the finishing step does not read: on the first
+# routed top its detailed route rerouted far more than the changed nets
+# (670,144 violations at 60% of its first pass) and was stopped.
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=6 run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds

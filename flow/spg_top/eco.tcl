@@ -4,9 +4,8 @@
 # Reads the filled, routed database (5_3_fillcell.odb) with extracted
 # parasitics, turns every cell whose orientation does not match its row,
 # repairs slew, capacitance and hold at both corners, reroutes only the nets
-# whose cells changed, moved or turned, fills again and writes 5_route.odb,
-# which the finishing step reads. The input is left unchanged, so that the
-# stage can be run again.
+# whose cells changed, moved or turned, fills again and writes 5_4_eco.odb.
+# The input is left unchanged, so that the stage can be run again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -121,4 +120,4 @@ check_placement -verbose
 
 extracted
 summary "after repair"
-write_db $results/5_route.odb
+write_db $results/5_4_eco.odb

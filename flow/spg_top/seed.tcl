@@ -142,6 +142,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A held register takes its row's orientation, since the detailed placer
+# turns only the cells that it moves
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
 set held 0
 foreach inst [$block getInsts] {
   if {![regexp {^(feed|collect)_} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
@@ -165,6 +172,7 @@ foreach inst [$block getInsts] {
   }
   if {![llength $best]} { error "seed: no free site for [$inst getName] in column $column" }
   lassign $best distance x y
+  $inst setOrient [dict get $row_orient $y]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   incr held
