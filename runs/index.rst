@@ -12,7 +12,7 @@ Flow runs
 Every run that reached a stage is listed in the following table. Timing is
 setup at the SS corner with 5% OCV and 27 ps uncertainty, from the flow's SDC
 on the placed database with estimated parasitics. Overflow and DRC counts
-start at global routing, which no run has reached yet.
+start at global routing; the DRC count is the detailed router's last count.
 
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 Run    Level     Stage      RTL / flow         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Area (um2)
@@ -27,11 +27,18 @@ R07    spg_top   global     e742536            -622.5    -634,182    -       -  
 R08    spg_top   placement  f5396de            -1.0      -1.0        -       -         -      3,941
 R09    spg_lane  GDS        f5396de            +13.0     0           +5.4    0         0      5,873
 R10    spg_top   global     b138222            -653.6    -1,248,624  -344.6  0         -      -
+R11    spg_lane  GDS        86986d6, clone     +13.0     0           +5.4    0         0      5,873
+R12    spg_top   routed     086477e            -314.9    -338,602    -10.8   0         0      -
+R13    spg_top   GDS        48e36ab            -565.7    -547,164    -115.2  0         0      4,352
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
-Hold is not judged before the clock tree. R06's and R09's timing is sign-off's, with
-extracted parasitics: the worst setup of both modes at SS and the worst hold
-of both modes at FF. Its DRC count is the router's final count, and the
+Hold is not judged before the clock tree. R06's, R09's and R11's timing is
+sign-off's, with extracted parasitics: the worst setup of both modes at SS
+and the worst hold of both modes at FF. R12's is the flow's SDC with
+extracted parasitics over both corners, read before its repair stage was
+stopped. R13's is flat timing of the function mode at SS with SPEF on the
+top and each lane (setup, TNS and hold); sign-off's shift setup was
+-1,541.5 ps. Its DRC count is the router's final count, and the
 sign-off deck passed. R01 and R02 ran with the flow
 scripts that c7d7226 committed, before their comments were edited.
 
@@ -41,6 +48,7 @@ scripts that c7d7226 committed, before their comments were edited.
 The records of the runs that decided something are ``r01_lane_taps.rst``
 (R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst``, ``r05_top_timing.rst``,
 ``r06_lane_routed.rst``, ``r07_top_fences.rst``, ``r08_top_placed.rst`` and
-``r09_lane_rank.rst`` and ``r10_top_tree.rst``. R07's figures are from
+``r09_lane_rank.rst``, ``r10_top_tree.rst`` and ``r12_top_routed.rst``
+(R11 to R13). R07's figures are from
 before legalization, with fence scripts that were not kept. The
 area of a top run is its own standard-cell area.

@@ -56,6 +56,17 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+# The APB bridge starts a transfer from its setup phase and holds PREADY low
+# until the core answers, so PENABLE adds nothing (rtl/spg_top.sv). The
+# registers are 32-bit words without protection levels (doc/interface.rst).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "APB4 signals that a word-addressed slave starting from the setup phase does not need"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]

@@ -12,7 +12,7 @@ pre-emphasis FIR and 1/16-UI interpolation. The lane partition `spg_lane` is
 hardened once and placed eight times under `spg_top`, which holds the APB4
 port, the modulation engines, the trigger sequencer and nine SRAMs.
 
-![Top after its clock tree, with the eight lanes as blocks](runs/pictures/spg_top_cts.png)
+![Routed top (R13), with the eight lanes and nine SRAMs](runs/pictures/spg_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the sizes and budgets in `doc/integration.rst`, and the
@@ -21,31 +21,40 @@ review findings in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. Both levels have full-size RTL that passes
-the self-checking bench, with constraints by mode.
+the self-checking bench, with constraints by mode, and both are routed to
+GDS. The figures below come from the runs in `runs/index.rst`.
 
-- `spg_lane` is scanned, clock-tree built and routed to GDS (R09, flow of
-  f5396de). A whole `signoff run signoff/spg_lane.toml` on that database, with
-  the bench of 00a232c, gave **SIGNOFF PASS** (27 checks), and every own
-  measurement of the lane passes. The bench's `ssc` case of 3b02d50 swept
-  jitter-table words that it never wrote, so it passed only where the memory
-  started at zero (the RTL run) and failed gatesim, which starts it at ones
-  or random values. The case now writes every table word.
-- `spg_top` is placed (R08) and meets its placed setup target (WNS -1.0 ps at
-  SS). Its scan chains and clock tree are built and it is globally routed
-  without overflow (R10), but setup is -653.6 ps and hold -344.6 ps at global
-  route, so it was not detail-routed and has no GDS and no whole sign-off
-  run.
-- The DAC outputs miss their budget by 326 ps at SS after the top's tree, and
-  lane_clk insertion measured from the top's ports is about 410 to 480 ps
-  (review S5 and S8). Both need the DAC register moved to the top's south
-  rows, an architecture change that is not made.
-- `make signoff` builds every level from a clean checkout. The latest such
-  run, of 4ea2716, built the lane to GDS and its routed views in 56 minutes
-  and the top through its clock tree in 17 more, with the same slack as R10
-  after the tree (-325.8 ps setup, +5.4 ps hold). It was stopped in the top's
-  global route, so no run has yet reached the top's GDS.
+- `spg_lane` was built from an empty build folder in a clean clone of
+  86986d6 (R11, 46 minutes to GDS and routed views). A whole
+  `signoff run signoff/spg_lane.toml` on it at 3b6d210 gave
+  **SIGNOFF PASS** (27 checks, lock included), with the same slack as R09
+  (setup +13.0 ps, hold +5.4 ps). The lane's own measurements pass, except
+  the four-state reset simulation of its netlist, where `scan_out` is
+  unknown after reset (pending `reset_lane`).
+- `spg_top` is routed to GDS with the eight routed lanes and nine SRAMs
+  (R13, flow of 48e36ab): no overflow, no detailed-routing violation, LVS,
+  equivalence, bench, power and placement checks passing. Its whole
+  `signoff run signoff/spg_top.toml` fails on slack (setup -565.7 ps at SS,
+  hold -115.2 ps, DAC outputs -325.3 ps, shift scan_en -1,541.5 ps),
+  electrical limits, crossings without entries, one clock slew and the
+  output delay of the top's own scan outputs; `runs/r12_top_routed.rst`
+  lists each with its figure. No repair ran after the clock tree: the
+  stock repair in global route never finished on R10, and the own repair
+  stage on the routed database (`make top-eco`) did not converge, so it
+  is not in the chain.
+- Flat timing of both netlists, with SPEF on the top and each lane
+  instance, ran in both modes at SS, TT and FF. The core_clk trunk to the
+  lanes takes about 367 ps routed against 210 ps estimated at the tree, so
+  flat core_clk insertion is 759.0 ps, the lanes' rank offset 241.5 to
+  299.0 ps and the rank's 40 ps crossing misses setup by up to 102.1 ps at
+  SS. lane_clk insertion is 420.2 to 467.5 ps (review S8). The DAC outputs
+  still need the register of review S5 at the top.
+- `make signoff` has not run whole from one clean checkout: R11 was built
+  in a clean clone, but R13 was built in a second folder after two flow
+  fixes, and the sign-off steps ran as separate targets.
 
-The open items are listed in `signoff/pending`. The RTL is not frozen.
+The open items are listed in `signoff/pending`. The RTL is not frozen:
+reviews S5 and S8 still call for RTL and flow changes.
 
 ## Targets and measured results
 
@@ -59,23 +68,26 @@ target is not measured yet.
 | Bench mutants (all, control) | 26 of 30, 14 of 20 | top 29, 18 (survivors 15, 94, 95); lane 29, 18 | sign-off mutants at 3b02d50 |
 | RTL coverage (lines, branches) | 90%, 90% | lane run 99.1%, 98.3% (3b02d50); top 98.8%, 96.6% (7455df5) | sign-off coverage |
 | Lane cells | about 26,000 | 41,278 routed, FIR_TAPS 3 | R09 |
-| Top cells | about 12,000 | 27,844 placed, without macros | R08 |
+| Top cells | about 12,000 | 31,324 routed, without macros | R13, `scripts/vt_share.tcl` |
 | Setup at SS, lane | no violation | +13.0 ps func, +693 ps shift | R09, sign-off |
 | Hold, lane, SS/TT/FF | no violation | +31.8/+18.8/+11.4 ps func, +5.4 ps shift at FF | R09, sign-off |
 | Setup at SS, top, placed | WNS within about -45 ps | -1.0 ps (TNS -1.0 ps) | R08 |
 | Setup at SS, top, global route | no violation | -653.6 ps (TNS -1,248,624 ps) | R10 |
-| DAC output budget at the top | 355 ps | missed by 326 ps at SS after the tree | R10, review S5 |
+| Setup at SS, top, routed | no violation | -565.7 ps func (2,590 of 12,755 endpoints), -1,541.5 ps shift | R13, sign-off |
+| Hold, top, SS/TT/FF | no violation | -115.2/-118.2/-120.0 ps on scan-in pins | R13, flat timing |
+| DAC output budget at the top | 355 ps | missed by 325.3 ps at SS, routed | R13 sign-off, review S5 |
 | Lane utilization | 52% at floorplan | 52.1% at floorplan, 54.5% routed | R02, R09 |
-| Top utilization at floorplan | 53% | 52.5% of 6,978 um2 of rows | R08, `scripts/check_floorplan.tcl` |
+| Top utilization | 53% at floorplan | 52.5% of 6,978 um2 of rows at floorplan, 62.4% routed | R08, R13, `scripts/utilization.tcl` |
 | Outline | 5:1 | 4.95:1 (759.888 x 153.630 um) | R08 `size.tcl` |
-| SLVT share | at most 25% | lane 10.00% routed, top 13.1% placed | R09, R08 |
-| Hold buffers and delay cells | under 8% of cell area | lane 1.45% | R09, `scripts/hold_share.tcl` |
-| Crossing slack at both window ends | met at SS, TT, FF | lane worst +74.5 ps (SS, 40 ps end, setup) | R09, `scripts/crossing_slack.tcl` |
+| SLVT share | at most 25% | lane 10.00%, top 17.79%, routed | R09, R13 |
+| Hold buffers and delay cells | under 8% of cell area | lane 1.45%, top 3.94% | R09, R13, `scripts/hold_share.tcl` |
+| Crossing slack at both window ends | met at SS, TT, FF | lane alone +74.5 ps (SS, 40 ps end); flat on the routed top -44.6 to -102.1 ps at SS, 40 ps end, met at TT and FF | R11, R13, `scripts/crossing_slack.tcl`, `scripts/flat_timing.tcl` |
 | Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 250.2 ps, skew 62.0 ps at SS, from the lane pin | R09, `scripts/clock_tree.tcl` |
 | Rank offset (core_clk after lane_clk) | 100 +/- 60 ps | 145.5 SS, 98.1 TT, 71.9 FF, from the lane pins | R09, `scripts/clock_tree.tcl` |
-| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy | core_clk at the lanes 160 to 210 ps, top registers 515.7 ps mean (placement estimate); flat figures not measured | R10 |
-| Static IR drop | 1% lane, 1% top | lane 0.25% (1.7 mV) at 16.9 mW | R09, sign-off ir |
-| Scan chains | at most 350 flops | lane 20 chains, longest 279 | R06, `scripts/scan_shift.sh` |
+| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy | flat at SS: core_clk 759.0 ps, skew 313.6 ps, lane_clk 420.2 to 467.5 ps, rank offset 241.5 to 299.0 ps | R13, `scripts/flat_clock.tcl` |
+| Static IR drop | 1% lane, 1% top | lane 0.25% (1.7 mV) at 16.9 mW; top 73.6% VDD (515 mV in the south DAC rows), 1.45% VSS | R09, R13, sign-off ir |
+| Four-state reset simulation | no control output unknown after reset | RTL passes; lane netlist: `scan_out` unknown; top netlists: `scan_out[177:160]` unknown with scan_en low | R11, R13, `scripts/reset_xcheck.sh` |
+| Scan chains | at most 350 flops | lane 20 chains, longest 279; top 178 chains, longest 313, all shifted on the routed netlists | R11, R13, `scripts/scan_shift.sh` |
 
 ## Tools
 
