@@ -71,8 +71,13 @@ own scripts on it (``build/final``):
 
 ::
 
+    SIGNOFF FAIL spg_top: 22 passed, 38 minutes at -j 8
     PASS  lock placement grid size design parasitics corners equiv routing
-          lvs macros bench power exceptions sdc
+          lvs macros bench power exceptions sdc gatesim coverage rtl
+          mutants levels goals
+    PASS  drc          244 of 1,216 windows; 74,565 markers in 16 rules that
+                       stock blocks also break, not judged
+    ERROR record       runs/signoff.csv has no spg_top row (needs a run with --record)
     FAIL  structure    6 unread APB inputs not listed under [[allow]]
     FAIL  electrical   slew 853 pins over at SS (scan_out port buffers 1.536 ns),
                        capacitance 17 pins over (held feed registers, 74.7 fF)

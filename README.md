@@ -32,12 +32,15 @@ GDS. The figures below come from the runs in `runs/index.rst`.
   the four-state reset simulation of its netlist, where `scan_out` is
   unknown after reset (pending `reset_lane`).
 - `spg_top` is routed to GDS with the eight routed lanes and nine SRAMs
-  (R13, flow of 48e36ab): no overflow, no detailed-routing violation, LVS,
-  equivalence, bench, power and placement checks passing. Its whole
-  `signoff run signoff/spg_top.toml` fails on slack (setup -565.7 ps at SS,
+  (R13, flow of 48e36ab): no overflow and no detailed-routing violation.
+  Its whole `signoff run signoff/spg_top.toml` (22 checks passed, among
+  them DRC, LVS, equivalence, bench, gatesim, coverage and mutants) fails
+  on slack (setup -565.7 ps at SS,
   hold -115.2 ps, DAC outputs -325.3 ps, shift scan_en -1,541.5 ps),
   electrical limits, crossings without entries, one clock slew and the
-  output delay of the top's own scan outputs; `runs/r12_top_routed.rst`
+  output delay of the top's own scan outputs, static IR drop in the south
+  DAC rows (73.6% on VDD) and the missing `runs/signoff.csv` row;
+  `runs/r12_top_routed.rst`
   lists each with its figure. No repair ran after the clock tree: the
   stock repair in global route never finished on R10, and the own repair
   stage on the routed database (`make top-eco`) did not converge, so it
