@@ -210,89 +210,32 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Register tree
-# ----------------------------------------------------------------------------
-# The builder delays the register tree to the lanes' macro tree plus the
-# lanes' internal core_clk latency from their Liberty. With the faster trunk
-# the registers then sit later than the lanes' core_clk registers, which
-# costs the SRAM read paths into the lanes. Balancing buffers are taken out
-# of the register root until the top's registers sit 350 ps after the
-# lanes' mean core_clk pin, about 35 ps before the lanes' rank.
-set lane_mean 0.0
-foreach lane $lanes { set lane_mean [expr {$lane_mean + [pin_arrival u_lane$lane/core_clk] / [llength $lanes]}] }
-set target [expr {$lane_mean + 350.0}]
-set balancing [lsort -dictionary -decreasing [lmap inst [$block getInsts] {
-  if {![string match delaybuf_*_core_clk [$inst getName]]} continue
-  $inst getName
-}]]
-foreach name $balancing {
-  if {[register_mean core_clk] <= $target} break
-  set inst   [$block findInst $name]
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
-  puts "cts repair: removed $name"
-}
-puts [format "cts repair: lanes' core_clk pins mean %.1f ps, top core_clk registers mean %.1f ps (aim %.1f)" \
-  $lane_mean [register_mean core_clk] $target]
-
-# ----------------------------------------------------------------------------
-# APB tree
-# ----------------------------------------------------------------------------
-# apb_clk is asynchronous in function, but in shift scan_clk enters both
-# roots, and the APB outputs and the synchronizers' inputs are timed against
-# the core_clk registers' mean. The small APB tree is delayed at its port to
-# within 20 ps of that mean, so that shift hold needs no buffers there.
-set core_mean [register_mean core_clk]
-set added 0
-while {[register_mean apb_clk] < $core_mean - 20 && $added < 40} {
-  insert_buffer -buffer_cell $delay_cell -net [get_nets apb_clk] \
-    -buffer_name apb_clk_delay_$added -net_name apb_clk_delay_$added
-  incr added
-  estimate_parasitics -placement
-}
-detailed_placement
-estimate_parasitics -placement
-puts [format "cts repair: apb_clk registers mean %.1f ps after %d delay buffers" [register_mean apb_clk] $added]
-
-# ----------------------------------------------------------------------------
 # DAC register trees
 # ----------------------------------------------------------------------------
 # The DAC budget counts from the DAC registers' own mean arrival, so their
-# insertion costs nothing in function mode. In shift every port counts from
-# the mean scan_clk arrival, which the core_clk registers set, and DAC
-# outputs clocked 450 ps before it missed hold by 269 ps. Each DAC tree is
-# delayed at its port to 80 ps before the core_clk mean. Delayed to the mean
-# itself, the trees sat after the lane's DAC word, which arrives from behind
-# the lane_clk balance and the lane's own tree, and hold repair ran out of
-# buffers. At 80 ps before it, the DAC outputs still miss shift hold at the
-# fast corner.
+# insertion costs nothing in function mode. Their hold from the lane's DAC
+# word sets how late they may be: at 245 ps after the lane pin (R16) that
+# hold was -6.3 ps at the fast corner, so each DAC tree is delayed at its
+# port to 214 ps after its lane's lane_clk pin.
 foreach lane $lanes {
   set net [get_nets lane_clk$lane]
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {[get_full_name $pin] ne "lane_clk${lane}_branch/A"} { lappend loads $pin }
   }
+  set aim [expr {[pin_arrival u_lane$lane/lane_clk] + 214.0}]
   # insert_buffer numbers the net names that it is given, so each new net is
   # found from the tree roots that it drives
   set added 0
-  while {[register_mean lane_clk$lane] < $core_mean - 80 && $added < 60} {
+  while {[register_mean lane_clk$lane] < $aim && $added < 60} {
     insert_buffer -buffer_cell $delay_cell -net $net -load_pins $loads \
       -buffer_name lane_clk${lane}_dac_delay_$added -net_name lane_clk${lane}_dac_delay_$added
     set net [get_nets -of_objects [lindex $loads 0]]
     incr added
     estimate_parasitics -placement
   }
-  puts [format "cts repair: lane_clk%d DAC registers mean %.1f ps after %d delay buffers" \
-    $lane [register_mean lane_clk$lane] $added]
+  puts [format "cts repair: lane_clk%d DAC registers mean %.1f ps after %d delay buffers (aim %.1f)" \
+    $lane [register_mean lane_clk$lane] $added $aim]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -328,6 +271,111 @@ foreach bterm [$block getBTerms] {
 puts "cts repair: $swapped cells on the DAC output paths made RVT"
 
 # ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# In shift every port counts from the mean scan_clk arrival over all the
+# top's registers, so a DAC output must hold until that mean. With the
+# register tree 350 ps after the lanes' core_clk pins (R16), the DAC outputs
+# missed shift hold by 46 ps at the fast corner on 1,536 ports, which took
+# over 5,000 delay cells. The builder's balancing buffers at the register
+# root are taken out until, at the fast corner, the earliest DAC output
+# arrives the 8 ps uncertainty and the hold margin after the late arrival
+# of the register that the port budget refers to, the one nearest the mean
+# at both corners.
+source /opt/signoff/sdc.tcl
+
+proc mean {values} {
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+
+set ::dac_drivers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^dac_code([0-7])\[} [$bterm getName] -> lane]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend ::dac_drivers $lane [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+proc shift_hold_room {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins { dict set times $pin $corners }
+  }
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean [lmap {pin corners} $times { dict get $corners $corner }]]
+  }
+  set best 1e9
+  dict for {pin corners} $times {
+    set off 0.0
+    foreach corner {slow fast} {
+      set off [expr {max($off, abs([dict get $corners $corner] - [dict get $means $corner]))}]
+    }
+    if {$off < $best} { set best $off; set chosen $pin }
+  }
+  dict for {key time} [::clock_arrival::edges [lindex [$chosen vertices] 0] rise max] {
+    if {[lindex $key 1] eq "fast"} { set reference [expr {$time * 1e12}] }
+  }
+  set room {}
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set path 1e9
+    foreach driver [dict get $::dac_drivers $lane] {
+      set path [expr {min($path, [get_property $driver arrival_min_rise], [get_property $driver arrival_min_fall])}]
+    }
+    lappend room [expr {$path - 8.0 - $::env(HOLD_SLACK_MARGIN) - $reference}]
+  }
+  tcl::mathfunc::min {*}$room
+}
+
+set balancing [lsort -dictionary -decreasing [lmap inst [$block getInsts] {
+  if {![string match delaybuf_*_core_clk [$inst getName]]} continue
+  $inst getName
+}]]
+puts [format "cts repair: DAC output shift hold room %.1f ps at the fast corner" [shift_hold_room]]
+foreach name $balancing {
+  if {[shift_hold_room] >= 0} break
+  set inst   [$block findInst $name]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  puts [format "cts repair: removed %s, room %.1f ps" $name [shift_hold_room]]
+}
+set lane_mean 0.0
+foreach lane $lanes { set lane_mean [expr {$lane_mean + [pin_arrival u_lane$lane/core_clk] / [llength $lanes]}] }
+puts [format "cts repair: lanes' core_clk pins mean %.1f ps, top core_clk registers mean %.1f ps" \
+  $lane_mean [register_mean core_clk]]
+
+# ----------------------------------------------------------------------------
+# APB tree
+# ----------------------------------------------------------------------------
+# apb_clk is asynchronous in function, but in shift scan_clk enters both
+# roots, and the APB outputs and the synchronizers' inputs are timed against
+# the core_clk registers' mean. The small APB tree is delayed at its port to
+# within 20 ps of that mean, so that shift hold needs no buffers there.
+set core_mean [register_mean core_clk]
+set added 0
+while {[register_mean apb_clk] < $core_mean - 20 && $added < 40} {
+  insert_buffer -buffer_cell $delay_cell -net [get_nets apb_clk] \
+    -buffer_name apb_clk_delay_$added -net_name apb_clk_delay_$added
+  incr added
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts repair: apb_clk registers mean %.1f ps after %d delay buffers" [register_mean apb_clk] $added]
+
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree built
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -342,16 +390,94 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
+# Lane status capture
+# ----------------------------------------------------------------------------
+# The lanes' status and credit outputs leave their falling-edge rank about
+# 520 ps after the lane's core_clk pin at SS, and with the register tree
+# brought forward their collect registers miss setup. Each such register
+# gets delay buffers on its own clock pin until its input has 20 ps of
+# setup slack, as far as its own outputs keep 20 ps.
+set lane_cells [get_cells u_lane*]
+set collect {}
+set index 0
+foreach end [find_timing_paths -path_delay max -from $lane_cells -group_path_count 1000 -endpoint_path_count 1 -slack_max 20] {
+  set cell [get_cells -of_objects [$end pin]]
+  if {[llength [get_pins -quiet [get_full_name $cell]/CLK]] && [lsearch -exact $collect [get_full_name $cell]] < 0} {
+    lappend collect [get_full_name $cell]
+  }
+}
+# A BUFx4 adds about 22 ps at SS, so each round inserts the buffers that
+# the remaining shortfall calls for before timing is estimated again.
+foreach name $collect {
+  set clock_pin [get_pins $name/CLK]
+  set data_pin  [get_pins $name/D]
+  set outputs   [get_pins $name/* -filter "direction == output"]
+  set added 0
+  while {[get_property $data_pin slack_max] < 20 && $added < 12} {
+    set downstream [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    set count [expr {min(12 - $added, int(ceil((20 - [get_property $data_pin slack_max]) / 22.0)))}]
+    set count [expr {min($count, int(($downstream - 20) / 22.0))}]
+    if {$count < 1} break
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -buffer_name collect${index}_delay_$added -net_name collect${index}_delay_$added
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "cts repair: %s input slack %.1f ps after %d clock delay buffers" $name [get_property $data_pin slack_max] $added]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Legalizing the repairs moved the lane trunk's east buffer with the cells
+# of the crowded north rows (R17). Every buffer of the trees, trunks and
+# delay chains is fixed where it now stands.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set chain {^(lane_trunk_|scan_enable_|sram_clock_|apb_clk_delay_|collect[0-9]+_delay_|lane_clk[0-7]_)}
+  if {[[$output getNet] getSigType] eq "CLOCK" || [regexp $chain [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cts repair: $fixed tree and trunk buffers fixed in place"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The chains stitched after placement and the held feed registers' nets to
 # the lanes have had no design repair yet
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup_margin 20 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# Hold repair with buffers alone took 3,112 BUFx2 for the function misses
+# and ran out at 8,263 in shift. The HB delay cells give about 2.6 times the
+# delay per area at the fast corner, so they are freed for hold repair only,
+# after setup repair has run without them.
+set ::delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+proc repair_round {} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  report_worst_slack -max -digits 1
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use $::delay_cells
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Legalizing the first round's cells in the north rows took setup from
+# -29 ps to -354 ps on the memory controllers there (R17). A second setup
+# repair on that legal placement brought it to -16 ps with 44 buffers and
+# 214 resized cells, so the round is run twice.
+repair_round
+repair_round

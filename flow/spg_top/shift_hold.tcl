@@ -18,6 +18,9 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 report_worst_slack -min -digits 1
+
+# The HB delay cells serve hold repair here as in the function step
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
