@@ -467,10 +467,20 @@ The top builds its trees from the placed database as follows.
   to 30 ps after that lane's core_clk. The lane then sees the 40 to 160 ps
   window at its own pins, as its own timing assumed, at every corner. The
   lane's 192 DAC output register flops in the top hang on the port ahead of
-  these buffers, on a short tree of their own.
-- The register tree's balancing buffers are trimmed until the top's
-  registers sit 350 ps after the lanes' mean core_clk pin, about 35 ps ahead
-  of the lanes' ranks.
+  these buffers, on a short tree of their own. That tree is delayed at the
+  port to 214 ps after the lane's lane_clk pin at SS, so that the registers
+  still hold the lane's DAC word at the fast corner.
+- In shift every port counts from the mean scan_clk arrival over all the
+  top's registers, and a DAC output follows its register's clock by about
+  60 ps at FF. The register tree's balancing buffers are therefore removed
+  until, at FF, the earliest DAC output arrives 20 ps (the 8 ps uncertainty
+  and the flow's 12 ps hold margin) after the late arrival of the register
+  nearest that mean. This puts the top's core_clk registers about 215 ps
+  after the lanes' mean core_clk pin at SS.
+- The collect registers of the lanes' latest outputs (status and credit,
+  which leave the falling-edge rank about 520 ps after the lane's core_clk
+  pin at SS) get delay buffers on their own clock pins until their inputs
+  keep 20 ps of setup slack.
 - Each SRAM clock pin joins the leaf of the falling-edge registers that
   launch its address.
 - The APB tree is delayed at its port to within 20 ps of the core_clk

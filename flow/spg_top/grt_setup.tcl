@@ -4,8 +4,12 @@
 
 # Over the lanes only M6 and M7 are left to the top, and M6 also carries the
 # supply straps. With the platform's 25% reserve, 23 gcells over lane 6 were
-# one horizontal track short, so M4 to M7 keep 15% in reserve.
-set_global_routing_layer_adjustment M4-M7 0.15
+# one horizontal track short. With 15% on M4 to M7, R17's tree left 42
+# gcells on M6 over the lanes one track short, where 15% takes a whole
+# track of four, so M6 keeps no reserve and M4, M5 and M7 keep 10%.
+set_global_routing_layer_adjustment M4-M5 0.10
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.10
 
 # Clock nets stay on M4 and above, as the tree's estimate assumes. With the
 # whole stack open, the lanes' core_clk pins came 50 to 90 ps later at global
