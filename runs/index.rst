@@ -33,13 +33,18 @@ R13    spg_top   GDS        48e36ab            -565.7    -547,164    -115.2  0  
 R14    spg_top   tree       3a3dc77, band      -514.6    -10,394.7   +3.9    -         -      -
 R15    spg_top   tree       9de6436, clone     -40.9     -           -99.0   -         -      -
 R16    spg_top   tree       95f230a, tree      -404.3    -5,978.6    -5.0    -         -      -
+R17    spg_top   global     5b9b319, tree      -354.2    -4,829.7    -2.7    48        -      -
+R18    spg_top   tree       820afca, clone     -62.8     -249.1      +12.0   -         -      -
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree. R14 to R16 stopped in or after
 the tree step, and their figures are the flow's estimate there: R14's after
 hold repair, R15's setup after setup repair and its hold before the hold
 repair that ran out of buffers, R16's after its function-mode hold repair
-(its shift hold step then ran out of buffers). R06's, R09's and R11's timing is
+(its shift hold step then ran out of buffers). R17's and R18's are after
+their tree step's last legalization; R17's overflow is at global route with
+the earlier reserve, and with the reserve of 820afca its tree routed
+globally without overflow. R06's, R09's and R11's timing is
 sign-off's, with extracted parasitics: the worst setup of both modes at SS
 and the worst hold of both modes at FF. R12's is the flow's SDC with
 extracted parasitics over both corners, read before its repair stage was
@@ -56,6 +61,7 @@ The records of the runs that decided something are ``r01_lane_taps.rst``
 (R01 and R02), ``r03_top_divergence.rst``, ``r04_top_placed.rst``, ``r05_top_timing.rst``,
 ``r06_lane_routed.rst``, ``r07_top_fences.rst``, ``r08_top_placed.rst`` and
 ``r09_lane_rank.rst``, ``r10_top_tree.rst``, ``r12_top_routed.rst``
-(R11 to R13) and ``r14_top_dac_register.rst`` (R14 to R16). R07's figures are from
+(R11 to R13), ``r14_top_dac_register.rst`` (R14 to R16) and
+``r17_top_tree.rst`` (R17 and R18). R07's figures are from
 before legalization, with fence scripts that were not kept. The
 area of a top run is its own standard-cell area.
