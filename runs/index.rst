@@ -34,7 +34,7 @@ R14    spg_top   tree       3a3dc77, band      -514.6    -10,394.7   +3.9    -  
 R15    spg_top   tree       9de6436, clone     -40.9     -           -99.0   -         -      -
 R16    spg_top   tree       95f230a, tree      -404.3    -5,978.6    -5.0    -         -      -
 R17    spg_top   global     5b9b319, tree      -354.2    -4,829.7    -2.7    48        -      -
-R18    spg_top   tree       820afca, clone     -62.8     -249.1      +12.0   -         -      -
+R18    spg_top   detailed   820afca, clone     -62.8     -249.1      +12.0   0         4      -
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree. R14 to R16 stopped in or after
@@ -44,7 +44,8 @@ repair that ran out of buffers, R16's after its function-mode hold repair
 (its shift hold step then ran out of buffers). R17's and R18's are after
 their tree step's last legalization; R17's overflow is at global route with
 the earlier reserve, and with the reserve of 820afca its tree routed
-globally without overflow. R06's, R09's and R11's timing is
+globally without overflow. R18's detailed route was stopped with 4
+violations after 45 iterations, and its timing is the tree step's. R06's, R09's and R11's timing is
 sign-off's, with extracted parasitics: the worst setup of both modes at SS
 and the worst hold of both modes at FF. R12's is the flow's SDC with
 extracted parasitics over both corners, read before its repair stage was

@@ -17,7 +17,9 @@ R17 and R18: the top's tree set by the DAC outputs
 - **R18**: ``make signoff`` in the clean clone of R15 at 5b9b319. The lane's
   stages and the top's placement were kept by their content stamps. The top
   stopped in global route with R17's overflow, and ``make signoff`` was run
-  again at 820afca, which changed only the global-route reserve.
+  again at 820afca, which changed only the global-route reserve. The lane's
+  whole sign-off run gave SIGNOFF PASS again (26 checks). The top's detailed
+  route did not converge (section 2), and no top sign-off step ran.
 
 2. Findings
 ===========
@@ -69,6 +71,25 @@ Shift hold cells                       8,263, ran out       115
 Hold share at the tree                 4.33% (function)     2.97%
 Setup after the tree step              -404.3 ps            -62.8 ps
 =====================================  ===================  ==================
+
+- **Detailed route.** R18's detailed route went from 13,518 violations to
+  4 and then stayed at 4 for its last 11 of 45 iterations, which took 5 to
+  10 minutes each. The four are one spot of M2 end-of-line spacing
+  (``Lef58SpacingEndOfLine``, ``Lef58EolKeepOut``) between nets ``_19164_``
+  and ``net7940`` at (664.8, 153.5) um, in the top rows over column 6/7,
+  where port buffers, scan port buffers and wire buffers crowd the pins.
+  The run was stopped there, so R18 has no routed database. Spreading the
+  cells of the north rows, or an ECO of that spot, is the next step.
+
+``runs/pictures/spg_top_grt_r18.png`` shows R18's top at global route:
+the eight lanes, the SRAM columns and the spine, with the dense cell
+blocks at the north end of each column.
+
+The router's last report lists the spot as below::
+
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:_19164_ net:net7940
+        bbox = (664.7810, 153.4680) - (664.8070, 153.4860) on Layer M2
 
 3. Not checked
 ==============

@@ -24,8 +24,10 @@ The design is **not signed off**. Both levels have full-size RTL that passes
 the self-checking bench, with constraints by mode. The lane is routed to GDS
 and its sign-off run passes, but its four-state reset simulation does not.
 The top was routed to GDS before its DAC output register was
-added (R13); with the register it has been placed and has not yet passed
-its clock tree step (R15). The figures below come from the runs in
+added (R13). With the register it has passed its clock tree step and global
+route (R18), and its detailed route had not converged (four violations
+left at one spot) when the run was stopped, so it has no routed database
+or top sign-off run yet. The figures below come from the runs in
 `runs/index.rst`.
 
 - `spg_lane`: a whole `signoff run signoff/spg_lane.toml` on the lane built
@@ -57,16 +59,31 @@ its clock tree step (R15). The figures below come from the runs in
   (`RSZ-0060` after 7,646 buffers). With the DAC trees 80 ps earlier
   (R16), function-mode hold repair finished with 3,112 buffers, but setup
   fell to -404.3 ps after legalizing them, and shift hold at the DAC
-  outputs ran out of buffers. The DAC register's two hold windows, and
-  the scan chains' hold at the tree, are the next work.
+  outputs ran out of buffers.
+- `spg_top`, tree set by the DAC outputs (R17, R18, `runs/r17_top_tree.rst`):
+  in shift the DAC outputs count from the mean register arrival of the
+  whole top, so the register tree's root balancing buffers are now removed
+  until the DAC outputs hold at FF, which puts the top's core_clk
+  registers at 432.8 ps (550.4 ps before). The DAC trees sit 214 ps after
+  their lane pins, late collect registers get clock delay buffers, and hold
+  repair may use the HB delay cells. At the tree (R18, `make signoff` in a
+  clean clone at 820afca) setup was -62.8 ps (TNS -249.1 ps), hold
+  +12.0 ps in both modes, and hold cells 2.97% of cell area (1,505 cells;
+  estimate before routing). Global route had no overflow. Detailed route
+  went from 13,518 violations to 4 (Lef58 end-of-line spacing on M2 at
+  664.8, 153.5 um, in the crowded north rows over column 6/7) and stayed
+  at 4 over its last 11 of 45 iterations; the run was stopped there.
 - Flat timing and the flat clock figures of R13 stand (both netlists, SPEF
   on the top and each lane, both modes at SS, TT and FF): core_clk
   insertion 759.0 ps, lane_clk 420.2 to 467.5 ps (review S8), rank offset
   241.5 to 299.0 ps, and the rank's 40 ps crossing misses setup by up to
   102.1 ps at SS.
-- `make signoff` ran in a clean clone (R15): the lane's stages and sign-off
-  steps ran, and the top stopped in its tree step, so no sign-off step of
-  the top ran.
+- `make signoff` ran in a clean clone (R15, and R18 at 820afca): the
+  lane's stages were kept by their stamps, and its sign-off run gave
+  SIGNOFF PASS again (26 checks), with its measurements and scan shift
+  passing and its reset simulation failing. In R18 the top reached detailed
+  routing, which had not converged when the run was stopped, so no
+  sign-off step of the top ran.
 
 The open items are listed in `signoff/pending`.
 
@@ -95,7 +112,7 @@ the DAC output register.
 | Setup at SS, lane | no violation | +13.0 ps func, +693 ps shift | R09, sign-off |
 | Hold, lane, SS/TT/FF | no violation | +31.8/+18.8/+11.4 ps func, +5.4 ps shift at FF | R09, sign-off |
 | Setup at SS, top, placed | WNS within about -45 ps | -4.9 ps (TNS -34.7 ps) with the DAC register | R15 |
-| Setup at SS, top, after the tree | no violation | -40.9 ps on 38 endpoints, before hold repair stopped | R15, flow estimate |
+| Setup at SS, top, after the tree | no violation | -62.8 ps (TNS -249.1 ps) after hold repair in both modes | R18, flow estimate |
 | Setup at SS, top, routed | no violation | -565.7 ps func (2,590 of 12,755 endpoints), -1,541.5 ps shift | R13, sign-off |
 | Hold, top, SS/TT/FF | no violation | -115.2/-118.2/-120.0 ps on scan-in pins | R13, flat timing |
 | DAC output budget at the top | 355 ps | missed by 325.3 ps at SS before the DAC register; not routed since | R13 sign-off, review S5 |
@@ -103,7 +120,7 @@ the DAC output register.
 | Top utilization | 53% at floorplan | 52.4% of 8,112 um2 of rows at floorplan; 62.4% routed before the DAC register | CI at 9de6436, R13, `scripts/utilization.tcl` |
 | Outline | 5:1 | 4.88:1 (759.456 x 155.520 um) | R15 `size.tcl` |
 | SLVT share | at most 25% | lane 10.00%, top 17.79%, routed | R09, R13 |
-| Hold buffers and delay cells | under 8% of cell area | lane 1.45%, top 3.94% | R09, R13, `scripts/hold_share.tcl` |
+| Hold buffers and delay cells | under 8% of cell area | lane 1.45%, top 3.94% routed before the DAC register; top 2.97% at the tree with it | R09, R13, R18, `scripts/hold_share.tcl` |
 | Crossing slack at both window ends | met at SS, TT, FF | lane alone +74.5 ps (SS, 40 ps end); flat on the routed top -44.6 to -102.1 ps at SS, 40 ps end, met at TT and FF | R11, R13, `scripts/crossing_slack.tcl`, `scripts/flat_timing.tcl` |
 | Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 250.2 ps, skew 62.0 ps at SS, from the lane pin | R09, `scripts/clock_tree.tcl` |
 | Rank offset (core_clk after lane_clk) | 100 +/- 60 ps | 145.5 SS, 98.1 TT, 71.9 FF, from the lane pins | R09, `scripts/clock_tree.tcl` |
