@@ -5,6 +5,7 @@
 module spg_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [7:0]   mirror_rst_n,   // each lane's mirrors, same cycle as rst_n
 
   // Access from the bridge, held stable by the APB side
   input  logic         bus_valid,
@@ -232,7 +233,7 @@ module spg_regs (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       for (int index = 0; index < 8; index++) begin
-        if (!rst_n) begin
+        if (!mirror_rst_n[lane]) begin
           lane_reg[lane][index] <= lane_reset_value(3'(index));
         end else if (lane_write && lane_sel == 3'(lane) && lane_index == 4'(index)) begin
           lane_reg[lane][index] <= lane_merged;
@@ -243,7 +244,7 @@ module spg_regs (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (!rst_n) begin
+      if (!mirror_rst_n[lane]) begin
         lane_pm_len[lane] <= 8'hFF;
       end else if (lane_write && lane_sel == 3'(lane) && lane_index == 4'd8) begin
         lane_pm_len[lane] <= lane_merged[7:0];

@@ -55,6 +55,31 @@ module spg_top (
     .rst_n     (core_rst_sync_n)
   );
 
+  // The synchronizer's output is registered once more for each group of
+  // loads: the access bridge, the spine's registers, each lane's register
+  // mirrors, the sequencer, each modulation engine and each lane's memory
+  // controller with its feed and collect registers. Each copy is placed by
+  // its own loads, so no reset path crosses the die in one cycle. Every
+  // group leaves and enters reset on the same cycle, one after the
+  // synchronizer, and the lanes' reset stays one cycle behind the top's.
+  logic       rst_copy_bridge_n;
+  logic       rst_copy_regs_n;
+  logic [7:0] rst_copy_mirror_n;
+  logic       rst_copy_seq_n;
+  logic       rst_copy_ssc_n;
+  logic       rst_copy_jitter_n;
+  logic [7:0] rst_copy_memory_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_copy_bridge_n <= core_rst_sync_n;
+    rst_copy_regs_n   <= core_rst_sync_n;
+    rst_copy_mirror_n <= {8{core_rst_sync_n}};
+    rst_copy_seq_n    <= core_rst_sync_n;
+    rst_copy_ssc_n    <= core_rst_sync_n;
+    rst_copy_jitter_n <= core_rst_sync_n;
+    rst_copy_memory_n <= {8{core_rst_sync_n}};
+  end
+
   spg_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_in_n  (apb_presetn),
@@ -103,7 +128,7 @@ module spg_top (
 
   spg_reg_bridge u_reg_bridge (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (rst_copy_bridge_n),
     .req       (apb_req),
     .ack       (core_ack),
     .ack_rdata (core_ack_rdata),
@@ -153,7 +178,8 @@ module spg_top (
 
   spg_regs u_regs (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (rst_copy_regs_n),
+    .mirror_rst_n   (rst_copy_mirror_n),
     .bus_valid      (bus_valid),
     .bus_write      (held_write),
     .bus_addr       (held_addr),
@@ -209,7 +235,7 @@ module spg_top (
 
   spg_sequencer u_sequencer (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (rst_copy_seq_n),
     .trig_in        (trig_in),
     .trig_src       (seq_src),
     .trig_ext       (seq_ext),
@@ -250,7 +276,7 @@ module spg_top (
 
   spg_ssc u_ssc (
     .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
+    .rst_n    (rst_copy_ssc_n),
     .peak     (ssc_peak),
     .slope    (ssc_slope),
     .restart  (seq_restart),
@@ -261,7 +287,7 @@ module spg_top (
 
   spg_jitter u_jitter (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (rst_copy_jitter_n),
     .sj_freq   (sj_freq),
     .armed     (seq_armed),
     .restart   (seq_restart),
@@ -306,20 +332,22 @@ module spg_top (
   logic [7:0][23:0]  feed_sj;
 
   always_ff @(posedge core_clk) begin
-    feed_rst_n <= {8{core_rst_sync_n}};
+    feed_rst_n <= rst_copy_memory_n;
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      feed_cfg_valid <= '0;
-      feed_arm       <= '0;
-      feed_start     <= '0;
-      feed_stop      <= '0;
-    end else begin
-      feed_cfg_valid <= cfg_valid;
-      feed_arm       <= seq_arm;
-      feed_start     <= seq_start;
-      feed_stop      <= seq_stop;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_copy_memory_n[lane]) begin
+        feed_cfg_valid[lane] <= 1'b0;
+        feed_arm[lane]       <= 1'b0;
+        feed_start[lane]     <= 1'b0;
+        feed_stop[lane]      <= 1'b0;
+      end else begin
+        feed_cfg_valid[lane] <= cfg_valid[lane];
+        feed_arm[lane]       <= seq_arm[lane];
+        feed_start[lane]     <= seq_start[lane];
+        feed_stop[lane]      <= seq_stop[lane];
+      end
     end
   end
 
@@ -342,16 +370,18 @@ module spg_top (
   logic [7:0] lane_underflow;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      collect_credit    <= '0;
-      collect_ready     <= '0;
-      collect_running   <= '0;
-      collect_underflow <= '0;
-    end else begin
-      collect_credit    <= lane_credit;
-      collect_ready     <= lane_ready;
-      collect_running   <= lane_running;
-      collect_underflow <= lane_underflow;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_copy_memory_n[lane]) begin
+        collect_credit[lane]    <= 1'b0;
+        collect_ready[lane]     <= 1'b0;
+        collect_running[lane]   <= 1'b0;
+        collect_underflow[lane] <= 1'b0;
+      end else begin
+        collect_credit[lane]    <= lane_credit[lane];
+        collect_ready[lane]     <= lane_ready[lane];
+        collect_running[lane]   <= lane_running[lane];
+        collect_underflow[lane] <= lane_underflow[lane];
+      end
     end
   end
 
@@ -404,7 +434,7 @@ module spg_top (
     logic [7:0]  length;
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_sync_n) begin
+      if (!rst_copy_memory_n[lane]) begin
         access_valid <= 1'b0;
         return_done  <= 1'b0;
       end else begin
@@ -422,7 +452,7 @@ module spg_top (
 
     spg_pattern_ctrl u_pattern_ctrl (
       .clk       (core_clk),
-      .rst_n     (core_rst_sync_n),
+      .rst_n     (rst_copy_memory_n[lane]),
       .lane_arm  (feed_arm[lane]),
       .credit    (collect_credit[lane]),
       .pm_len    (length),

@@ -5,6 +5,7 @@
 set block      [ord::get_db_block]
 set db         [ord::get_db]
 set ::trunk_cell [$db findMaster BUFx24_ASAP7_75t_SL]
+set ::pin_cell   [$db findMaster BUFx8_ASAP7_75t_SL]
 set delay_cell BUFx4_ASAP7_75t_SL
 set lanes      {0 1 2 3 4 5 6 7}
 
@@ -96,7 +97,29 @@ proc trunk_buffer {name x input} {
 # only, the lanes' core_clk pins came 60 to 140 ps later than estimated,
 # because each half net spans 300 um. The lanes' pins are at their north
 # edge, so the pair buffers sit over the columns between the two lanes.
-proc build_trunk {prefix input pin} {
+# With pin buffers, each lane's core_clk pin gets a buffer of its own just
+# above the pin, fed by the pair net. Global route gives the clock layers
+# only to clock nets that reach no register clock pin, and the lane's view
+# has core_clk as one: on R20 the pair nets took the signal layers and
+# lane_trunk_pair4_out went down column 4/5 on M2 and M3 to y = 98 um.
+# Behind pin buffers the pair nets keep to M4 to M7, and only the short stub
+# from each pin buffer to its lane takes the signal layers.
+proc pin_buffer {name lane pin input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::pin_cell $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  set box [[[$block findInst u_lane$lane] findITerm $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$::pin_cell getWidth] / 2}]
+  set y [expr {[$box yMax] + [dbu $::env(SPG_LANE_HALO)]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc build_trunk {prefix input pin {pin_buffers 0}} {
   set block [ord::get_db_block]
   set lanes_x {}
   foreach lane {0 1 2 3 4 5 6 7} {
@@ -114,13 +137,15 @@ proc build_trunk {prefix input pin} {
     foreach lane [list $first [expr {$first + 2}]] x $pair_x {
       set pair [trunk_buffer ${prefix}_pair$lane $x $half]
       foreach sink [list $lane [expr {$lane + 1}]] {
-        [[$block findInst u_lane$sink] findITerm $pin] connect $pair
+        set net $pair
+        if {$pin_buffers} { set net [pin_buffer ${prefix}_pin$sink $sink $pin $pair] }
+        [[$block findInst u_lane$sink] findITerm $pin] connect $net
       }
     }
   }
 }
 
-build_trunk lane_trunk $port_net core_clk
+build_trunk lane_trunk $port_net core_clk 1
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# feed_keep.tcl : one feed register per lane through synthesis
+# feed_keep.tcl : one feed register per lane, one reset copy per group
 # ============================================================================
 
 # The eight lanes' copies of a feed register share their input, and synthesis
@@ -10,3 +10,8 @@
 yosys proc
 yosys techmap spg_top/w:feed_* %ci1 spg_top/t:\$*dff* %i
 yosys setattr -set keep 1 spg_top/w:feed_* %ci1 spg_top/t:\$_*DFF* %i
+
+# The core reset's copies (rst_copy_*) share their input in the same way, and
+# each one is placed by its own group of loads.
+yosys techmap spg_top/w:rst_copy_* %ci1 spg_top/t:\$*dff* %i
+yosys setattr -set keep 1 spg_top/w:rst_copy_* %ci1 spg_top/t:\$_*DFF* %i
