@@ -113,7 +113,9 @@ proc pin_buffer {name lane pin input} {
   [$inst findITerm Y] connect $output
   set box [[[$block findInst u_lane$lane] findITerm $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [$::pin_cell getWidth] / 2}]
-  set y [expr {[$box yMax] + [dbu $::env(SPG_LANE_HALO)]}]
+  # Above the lane's 2.16 um halo, in the first rows of the strip; the
+  # detailed placer then puts it on a legal site
+  set y [expr {[$box yMax] + round(2.5 * [$block getDbUnitsPerMicron])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $output
