@@ -326,6 +326,15 @@ other clocks and at most a quarter of core_clk's frequency.
 Each domain has synchronous reset from a reset synchronizer of its own,
 because no ASAP7 scan flop has an asynchronous reset.
 
+The core reset fans out to about 5,000 top registers spread across the die,
+so the synchronizer's output is registered once more for each group of loads
+before it is used. The groups are the access bridge, the spine's registers,
+each lane's register mirrors, the sequencer, the spread-spectrum and jitter
+engines, and each lane's memory controller with its feed and collect
+registers. Every group enters and leaves reset on the same core_clk cycle,
+three cycles after ``core_rst_n`` changes, and the lanes one cycle later
+through their feed register.
+
 - A core reset alone (``core_rst_n``) stops every lane. The lane domains are
   reset from it through the interface rank, and their DAC outputs go to the
   idle code 32. The top's DAC output registers have no reset. lane_clk runs
@@ -337,8 +346,9 @@ because no ASAP7 scan flop has an asynchronous reset.
   pattern generation running.
 
 In scan mode the second stage of each reset synchronizer loads the reset
-port directly, so the tester's reset reaches the domain one clock later from
-a register and no combinational path runs from the port into the domain.
+port directly, so the tester's reset reaches the domain from registers and
+no combinational path runs from the port into the domain. The core reset's
+copies are scan flops like the feed registers.
 
 6.3 APB crossing
 ----------------

@@ -138,6 +138,44 @@ foreach x $::env(SPG_COLUMN_X) {
   remove_rows $x $stack_top [expr {$x + $::env(SPG_COLUMN_WIDTH)}] [expr {$core_top - $::env(SPG_COLUMN_ROWS)}]
 }
 
+# Band row ends at the supply straps
+# ----------------------------------------------------------------------------
+# pdngen leaves out an M5 strap that has no row below it. Where a cut-out
+# ended a band row between the VSS and VDD straps of a pair, the row's first
+# cells reached VSS over 5.2 um of M1 and M2 rails only, and R20's clock
+# buffers there dropped 12.9 mV (1.84%). Each DAC band and north band row
+# now ends within 0.6 um of a whole pair (pdn.tcl: M5 pairs of 0.312 um
+# every 5.4 um, the first strap centred 0.3 um from the core's west edge).
+set pair_x0    [expr {[um [$core xMin]] + 0.3 - 0.06}]
+set pair_width 0.312
+set pair_pitch 5.4
+set pair_reach 0.6
+set trimmed    0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] origin_x origin_y
+  set y [um $origin_y]
+  if {$y >= $lane_y - $halo && $y < $core_top - $::env(SPG_BAND)} continue
+  set site  [$row getSite]
+  set pitch [$row getSpacing]
+  set west  [um $origin_x]
+  set east  [um [[$row getBBox] xMax]]
+  set first [expr {$pair_x0 + ceil(($west - $pair_x0) / $pair_pitch) * $pair_pitch}]
+  set last  [expr {$pair_x0 + floor(($east - $pair_width - $pair_x0) / $pair_pitch) * $pair_pitch + $pair_width}]
+  set new_west [expr {$first - $west > $pair_reach ? $first - 0.1 : $west}]
+  set new_east [expr {$east - $last > $pair_reach ? $last + 0.1 : $east}]
+  if {$new_west == $west && $new_east == $east} continue
+  set start [expr {$origin_x + int(floor(double([dbu $new_west] - $origin_x) / $pitch)) * $pitch}]
+  set sites [expr {int(floor(double([dbu $new_east] - $start) / $pitch))}]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $start $origin_y $orient HORIZONTAL $sites $pitch
+  }
+  incr trimmed
+}
+puts "macros: $trimmed band rows trimmed to their supply straps"
+
 # ----------------------------------------------------------------------------
 # Macro placer
 # ----------------------------------------------------------------------------
