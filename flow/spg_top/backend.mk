@@ -51,17 +51,17 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done $(BUILD)/spg_top/stamps/d
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 $(DRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Cell orientation, hold and design rules are repaired on the routed
-# database with extracted parasitics. The stage reads 5_3_fillcell.odb and
-# writes 5_4_eco.odb, which the finishing step does not read: on the first
-# routed top its detailed route rerouted far more than the changed nets
-# (670,144 violations at 60% of its first pass) and was stopped.
+# Design rules, setup and hold are repaired on the routed database with
+# extracted parasitics (eco.tcl). The stage reads 5_3_fillcell.odb and
+# writes 5_4_eco.odb, which then stands in for 5_route.odb, so that the
+# stage can run again on the same input.
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
-	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=6 run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/spg_top/final_names.tcl do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds

@@ -1,15 +1,12 @@
 # ============================================================================
-# eco.tcl : hold and design-rule repair of the routed top
+# eco.tcl : design-rule, setup and hold repair of the routed top
 # ============================================================================
-# Reads the filled, routed database (5_3_fillcell.odb) with extracted
-# parasitics, turns every cell whose orientation does not match its row,
-# repairs slew, capacitance and hold at both corners, reroutes only the nets
-# whose cells changed, moved or turned, fills again and writes 5_4_eco.odb.
-# The input is left unchanged, so that the stage can be run again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
+
+# The input stays as it is, so that the stage can run again
 read_db $results/5_3_fillcell.odb
 set_thread_count $::env(NUM_CORES)
 
@@ -23,8 +20,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] legalize.tcl]
 
+# Extraction alone does not annotate the timer: without the SPEF read back,
+# the routed R20 top read +9.8 ps of setup and no slew pin over its limit in
+# this stage, against -476.5 ps and 554 pins at sign-off, and repair saw
+# wires of no load. The one extraction serves each corner.
 proc extracted {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 }
 
 proc summary {label} {
@@ -50,7 +54,16 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental -allow_congestion
+
+# Repair reads the extracted parasitics, and the placement estimate for
+# each net that it makes or changes: the estimate comes first and the SPEF
+# then replaces it. The global router stays out of the repair. With its
+# estimate, or only in incremental mode, R20's setup repair stopped on
+# GRT-0229 (edge usage 65535) or GRT-0703 in the router's own update.
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+summary "extracted, placement estimate for changed nets"
 
 # Cells that a placement hook put down as R0 in an MX row have their supply
 # pins on the wrong rails (PSM-0069 in the final report). They are turned
@@ -78,9 +91,11 @@ foreach inst [$block getInsts] {
   incr turned
 }
 puts "eco: $turned cells turned to their row's orientation"
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+summary "repaired, placement estimate for changed nets"
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -95,16 +110,35 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
+
+# The router marks a net for its incremental pass when a pin joins it, so
+# one pin of each changed net is joined again after its wires are removed
+global_route -start_incremental -allow_congestion
 set rewired 0
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
   incr rewired
 }
 puts "eco: $rewired nets to reroute"
+
 # The rest of the routing stays, so the changed nets meet a full die; the
 # incremental route may leave overflow that the detailed router then clears
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Kept in place, the other nets' wires met the new cells' pins: R20's ECO
+# reached 383,923 violations at 30% of the router's first pass. Every
+# signal wire is removed, and the router starts again from the guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 # The stock step's router settings
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
