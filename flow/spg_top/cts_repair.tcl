@@ -78,7 +78,7 @@ foreach inst $macro_tree {
 }
 puts "cts repair: removed [llength $macro_tree] macro tree buffers"
 
-proc trunk_buffer {name x input} {
+proc trunk_buffer {name x input {depth 0}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::trunk_cell $name]
   set output [odb::dbNet_create $block ${name}_out]
@@ -86,7 +86,7 @@ proc trunk_buffer {name x input} {
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   set core [$block getCoreArea]
-  set y [expr {[$core yMax] - 2 * [$::trunk_cell getHeight]}]
+  set y [expr {[$core yMax] - 2 * [$::trunk_cell getHeight] - round($depth * [$block getDbUnitsPerMicron])}]
   $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] $y
   $inst setPlacementStatus PLACED
   return $output
@@ -121,6 +121,14 @@ proc pin_buffer {name lane pin input} {
   return $output
 }
 
+# R21 put the pin buffers and every trunk buffer in the north band's rows,
+# where the band's own nets and the lanes' north pins fill M2 to M4. The
+# root's net was routed through them as a 400 um maze on M2 and M3 (0.62 ns
+# of slew at the east buffer), and lanes 4 and 5 saw core_clk at 949 and
+# 922 ps against 738 and 782 ps in R20. With pin buffers, the root and the
+# pair buffers stand half a block deep in the spine and column blocks, and
+# each half buffer beside the pair buffer of the inner column, so that their
+# nets cross the lanes on M6 and M7 below the band.
 proc build_trunk {prefix input pin {pin_buffers 0}} {
   set block [ord::get_db_block]
   set lanes_x {}
@@ -128,16 +136,19 @@ proc build_trunk {prefix input pin {pin_buffers 0}} {
     set box [[[$block findInst u_lane$lane] findITerm $pin] getBBox]
     lappend lanes_x [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
   }
+  set depth [expr {$pin_buffers ? $::env(SPG_COLUMN_ROWS) / 2.0 : 0}]
   set centre [expr {$::env(SPG_SPINE_X) + $::env(SPG_SPINE_WIDTH) / 2.0}]
-  set root [trunk_buffer ${prefix}_root $centre $input]
-  foreach side {west east} first {0 4} {
+  set root [trunk_buffer ${prefix}_root $centre $input $depth]
+  foreach side {west east} first {0 4} inner {1 0} {
     set pair_x {}
     foreach lane [list $first [expr {$first + 2}]] {
       lappend pair_x [expr {([lindex $lanes_x $lane] + [lindex $lanes_x [expr {$lane + 1}]]) / 2.0}]
     }
-    set half [trunk_buffer ${prefix}_$side [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2.0}] $root]
+    set half_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2.0}]
+    if {$pin_buffers} { set half_x [expr {[lindex $pair_x $inner] + 2.0}] }
+    set half [trunk_buffer ${prefix}_$side $half_x $root $depth]
     foreach lane [list $first [expr {$first + 2}]] x $pair_x {
-      set pair [trunk_buffer ${prefix}_pair$lane $x $half]
+      set pair [trunk_buffer ${prefix}_pair$lane $x $half $depth]
       foreach sink [list $lane [expr {$lane + 1}]] {
         set net $pair
         if {$pin_buffers} { set net [pin_buffer ${prefix}_pin$sink $sink $pin $pair] }
