@@ -435,12 +435,21 @@ The top routes on M1 to M7 at a starting utilization of 53% (top cell area
 over top row area, which excludes lanes, SRAMs with their halos, and plain
 channels). Its grid has M5 straps over the SRAMs, whose supply bars are on
 M4, M6 straps across lanes and SRAMs, and M7 straps that are the block's
-supply pins.
+supply pins. The DAC band and north band rows end within 0.6 um of a whole
+pair of M5 straps, because pdngen leaves out a strap that has no row below
+it, and the first cells of a row would otherwise reach one rail over several
+microns of M1.
 
 Detailed route stops after 40 iterations. A violation left between two pins
 of one cell, which the router cannot clear in a full row, is removed by a
 route ECO in the same session: the cell is moved to the nearest free sites,
 its nets are unrouted, and detailed route runs again on them.
+
+The routed top then gets a repair stage of its own. It reads the extracted
+parasitics, repairs slew, capacitance, setup and hold at the slow and fast
+corners, legalizes the new cells, routes the changed nets globally and
+every net again in detail from the guides, and replaces the routed database
+that the GDS is written from.
 
 8. Budgets and margins
 ======================
