@@ -17,6 +17,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# R22's 2,428 buffers pushed two wire buffers beyond the stock displacement
+# limit (DPL-0036), so the placement step's limits apply here too
+source [file join [file dirname [info script]] legalize.tcl]
+
 report_worst_slack -min -digits 1
 
 # The HB delay cells serve hold repair here as in the function step
