@@ -445,11 +445,11 @@ of one cell, which the router cannot clear in a full row, is removed by a
 route ECO in the same session: the cell is moved to the nearest free sites,
 its nets are unrouted, and detailed route runs again on them.
 
-The routed top then gets a repair stage of its own. It reads the extracted
+A repair stage of its own reads the routed top with the extracted
 parasitics, repairs slew, capacitance, setup and hold at the slow and fast
 corners, legalizes the new cells, routes the changed nets globally and
-every net again in detail from the guides, and replaces the routed database
-that the GDS is written from.
+every net again in detail from the guides. Its detailed route does not yet
+converge, so the GDS is still written from the first route.
 
 8. Budgets and margins
 ======================

@@ -53,15 +53,15 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done $(BUILD)/spg_top/stamps/d
 
 # Design rules, setup and hold are repaired on the routed database with
 # extracted parasitics (eco.tcl). The stage reads 5_3_fillcell.odb and
-# writes 5_4_eco.odb, which then stands in for 5_route.odb, so that the
-# stage can run again on the same input.
+# writes 5_4_eco.odb, which the finishing step does not read yet: on R21
+# the repair itself worked, but the detailed route after it still had
+# 2,387 violations at its fifth pass, where the first route had 13.
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/spg_top/final_names.tcl do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds

@@ -80,8 +80,11 @@ The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8eff857, which added the top's DAC output
-register. Its floorplan from `flow/spg_top/size.tcl` (R15) has a die of
+The RTL was frozen at commit 8eff857, which added the top's DAC output
+register. Commit b73bc93 changed it once since, for a reason from R20's tree
+step: the core reset now reaches each group of top registers through a
+registered copy of its own (specification 6.2), and the bench, coverage,
+mutants and the RTL's four-state reset simulation passed again on it. Its floorplan from `flow/spg_top/size.tcl` (R15) has a die of
 759.456 x 155.520 um (4.88:1). With the larger column blocks of 44a893f,
 52.7% of 8,071 um2 of rows are used at the floorplan (CI at dcbde78), and
 the lane's die is that of R09. A later RTL change needs a
@@ -96,10 +99,10 @@ R19 where only its whole sign-off run measured them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Samples per core cycle, all lanes | 256 | 256 | bench `workload`, sign-off bench at 41890c5 |
-| Trigger-to-DAC latency | at most 17, equal in all lanes | 17 in every lane (16 from acceptance) | bench, every run at 41890c5 |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 29, 18 (survivors 15, 94, 95) at 41890c5; lane 29, 18 | sign-off mutants |
-| RTL coverage (lines, branches) | 90%, 90% | top 98.8%, 97.1% at 41890c5; lane 99.1%, 98.3% (3b02d50) | sign-off coverage |
+| Samples per core cycle, all lanes | 256 | 256 | bench `workload`, sign-off bench at b73bc93 |
+| Trigger-to-DAC latency | at most 17, equal in all lanes | 17 in every lane (16 from acceptance) | bench, every run at b73bc93 |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | top 29, 18 (survivors 15, 94, 95) at b73bc93; lane 29, 18 | sign-off mutants |
+| RTL coverage (lines, branches) | 90%, 90% | top 98.8%, 97.1% at b73bc93; lane 99.1%, 98.3% (3b02d50) | sign-off coverage |
 | Lane cells | about 26,000 | 41,278 routed, FIR_TAPS 3 | R09 |
 | Top cells | about 12,000 | 36,441 routed, without macros | R20, `scripts/vt_share.tcl` |
 | Setup at SS, lane | no violation | +13.0 ps func, +693 ps shift | R09, sign-off |
@@ -145,7 +148,7 @@ build.
 | `make lane-place`, `make top-place` | one level through detailed placement, under `build/flow/`; the top reads the routed lane's views, or the placed lane's with `LANE_VIEW_DIR=views` |
 | `make lane-cts lane-grt lane-route lane-final lane-views-routed` | the lane's back end to GDS and its routed views |
 | `make lane-scan-shift lane-measure lane-signoff` | the scan shift simulation, the own measurement scripts and a whole sign-off run on the routed lane |
-| `make top-cts top-grt top-route top-eco top-final` | the top's scan chains, clock tree, routing and GDS, with the routed lanes as blocks; `top-eco` repairs hold and design rules on the routed database into a copy that the GDS step does not read yet |
+| `make top-cts top-grt top-route top-eco top-final` | the top's scan chains, clock tree, routing and GDS, with the routed lanes as blocks; `top-eco` repairs design rules, setup and hold with extracted parasitics and routes the top again in detail, into a copy that the GDS step does not read yet |
 | `make top-measure flat-measure` | the own scripts on the routed top, and flat timing and clock figures across both levels |
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, recorded in `runs/signoff.csv`, and every own script, three steps at a time (`SIGNOFF_JOBS`); the lane's steps start while the top is built; logs in `build/final/` |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation of the RTL |
