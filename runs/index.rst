@@ -37,6 +37,8 @@ R17    spg_top   global     5b9b319, tree      -354.2    -4,829.7    -2.7    48 
 R18    spg_top   detailed   820afca, clone     -62.8     -249.1      +12.0   0         4      -
 R19    spg_top   GDS        2a4c7d2, clone     -662.7    -251,001.6  -295.3  0         4      5,179
 R20    spg_top   GDS        ef7ccb0, clone     -476.5    -300,187.6  -143.9  0         0      5,332
+R21    spg_top   GDS        ad93025, clone     -409.9    -54,700     -308.8  0         0      5,241
+R22    spg_top   GDS        d8bf79b, clone     -571.8    -76,310     -129.2  0         0      5,331
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree. R14 to R16 stopped in or after
@@ -51,7 +53,10 @@ violations after 45 iterations, and its timing is the tree step's. R19's timing 
 timing with SPEF on the top and each lane (function setup at SS, TNS, and
 the worst hold over SS, TT and FF), and so is R20's. Its DRC count is the count that the
 router reports after the route ECO, which are the first pass's markers at
-the moved cell's old place. R06's, R09's and R11's timing is
+the moved cell's old place. R21's and R22's timing is sign-off's slack
+check (function setup at SS with the sum of its misses, and the worst hold
+over SS, TT and FF), and R21's route ECO, whose detailed route was stopped,
+is not in the table. R06's, R09's and R11's timing is
 sign-off's, with extracted parasitics: the worst setup of both modes at SS
 and the worst hold of both modes at FF. R12's is the flow's SDC with
 extracted parasitics over both corners, read before its repair stage was
@@ -69,7 +74,8 @@ The records of the runs that decided something are ``r01_lane_taps.rst``
 ``r06_lane_routed.rst``, ``r07_top_fences.rst``, ``r08_top_placed.rst`` and
 ``r09_lane_rank.rst``, ``r10_top_tree.rst``, ``r12_top_routed.rst``
 (R11 to R13), ``r14_top_dac_register.rst`` (R14 to R16) and
-``r17_top_tree.rst`` (R17 and R18), ``r19_top_routed.rst`` and
-``r20_top_routed.rst``. R07's figures are from
+``r17_top_tree.rst`` (R17 and R18), ``r19_top_routed.rst``,
+``r20_top_routed.rst``, ``r21_top_reset_eco.rst`` and
+``r22_top_trunk.rst``. R07's figures are from
 before legalization, with fence scripts that were not kept. The
 area of a top run is its own standard-cell area.
