@@ -113,7 +113,9 @@ parasitics and the placement estimate for changed nets:
 
 It added 267 design-rule buffers and 1,350 hold buffers. Legalizing them
 moved cells by 45,253 um in all (HPWL +5%), and 6,735 nets were routed
-again. Detailed route from the guides then counted 43,757, 11,162, 4,397,
+again. The same legalization on R22's routed database, with its fillers
+removed and no new cell, moves nothing, so the distance is the new cells'
+own, about 28 um each: the rows around their loads are full. Detailed route from the guides then counted 43,757, 11,162, 4,397,
 2,515 and 2,387 violations after its first five passes, where the first
 route had 13 after its fifth, and the stage was stopped. The GDS is again
 written from the first route (d8bf79b). The SPEF that the stage writes also

@@ -26,6 +26,12 @@ The route ECO stage was taken out of the GDS chain before R22 reached it
 (d8bf79b), so R22's GDS comes from its first detailed route, and the clock
 stubs of 4d44d7a, which belong to that stage, did not run.
 
+The make that ran the tree step was stopped by mistake after the tree
+builder's own process had finished. The shift hold step was then run by
+hand with the committed script, the stage's content stamp was brought up
+to date, and make went on from global route. That is the sequence that a
+rebuild at d8bf79b runs.
+
 2. Tree step and routing
 ========================
 
@@ -72,6 +78,14 @@ SLVT                                            13.86%           13.80%         
 utilization, routed                             66.1%            64.8%            65.9%
 scan shift, 186 chains                          186 pass         186 pass         186 pass
 ==============================================  ===============  ===============  ===============
+
+Flat timing of the function mode (``scripts/flat_timing.tcl``, SS and FF
+only) gives the rank's crossing at the 40 ps end -88.3 to -158.3 ps at SS in
+every lane (R20: -37.4 to -218.6 ps) and -15.3 to -38.3 ps at the 160 ps end
+in lanes 0 to 4 and 6, with every crossing met at FF, where R20 missed in
+lanes 5 to 7, and hold met at both. Its worst hold is -142.7 ps at FF into
+lane 1's ``pm_rvalid`` register, 13.5 ps worse than sign-off's reading
+through the lane's view.
 
 Hold misses fell from hundreds of endpoints to 15, 29 and 42 at SS, TT and
 FF, and the top's core_clk insertion met its 595 ps limit for the first

@@ -112,11 +112,11 @@ R19 where only its whole sign-off run measured them.
 | Outline | 5:1 | 4.89:1 (759.888 x 155.520 um) | `size.tcl` on the synthesis of b73bc93 |
 | SLVT share | at most 25% | lane 10.00%, top 12.79%, routed | R09, R22 |
 | Hold buffers and delay cells | under 8% of cell area | lane 1.45%, top 7.27% (3,796 cells), routed | R19, R22, `scripts/hold_share.tcl` |
-| Crossing slack at both window ends | met at SS, TT, FF | lane alone +74.5 ps (SS, 40 ps end); flat on the routed top, setup misses at the 40 ps end in every lane at SS (-37.4 to -218.6 ps, lane 5 worst), in lanes 4 to 7 at TT (up to -92.8 ps) and lanes 5 to 7 at FF (up to -21.9 ps), and at the 160 ps end in lanes 4 to 7 at SS (up to -98.6 ps); hold met | R20, `scripts/crossing_slack.tcl`, `scripts/flat_timing.tcl` |
+| Crossing slack at both window ends | met at SS, TT, FF | lane alone +74.5 ps (SS, 40 ps end); flat on the routed top, setup misses at the 40 ps end in every lane at SS (-88.3 to -158.3 ps) and at the 160 ps end in lanes 0 to 4 and 6 (up to -38.3 ps), all met at FF, TT not run; hold met | R22, `scripts/flat_timing.tcl` (R20: up to -218.6 ps at SS, lanes 5 to 7 missed at FF) |
 | Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 250.2 ps, skew 62.0 ps at SS, from the lane pin | R09, `scripts/clock_tree.tcl` |
 | Rank offset (core_clk after lane_clk) | 100 +/- 60 ps | 145.5 SS, 98.1 TT, 71.9 FF, from the lane pins | R09, `scripts/clock_tree.tcl` |
 | Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy | the top's own registers 588.5 ps, skew 283.3 ps; flat at SS: core_clk 838.7 ps, skew 533.5 ps, lane_clk 423.4 to 493.0 ps | R22, `scripts/clock_tree.tcl`, `scripts/flat_clock.tcl` |
-| Static IR drop | 1% lane, 1% top | lane 0.25% (1.7 mV) at 16.9 mW; top VSS 1.84% (VDD within 1%) | R09, R20, sign-off ir |
+| Static IR drop | 1% lane, 1% top | lane 0.25% (1.7 mV) at 16.9 mW; top 0.96% on VSS (6.7 mV) and 0.94% on VDD (6.6 mV), both at register-tree buffers; R20: VSS 1.84% | R09, R22, sign-off ir |
 | Four-state reset simulation | no control output unknown after reset | RTL passes at b73bc93; top netlists of R20 and R22 pass (0 faults); lane netlist: `scan_out` unknown | R19, R20, R22, `scripts/reset_xcheck.sh` |
 | Scan chains | at most 350 flops | lane 20 chains, longest 279, all shifted; top 186 chains, all shifted | R19 lane, R22 top, `scripts/scan_shift.sh` |
 
