@@ -105,3 +105,34 @@ Such wires are what the route ECO's design-rule repair removes (R21: 442 to
 now carry two HB4xp67 hold buffers from the shift step each, which cost
 them 340 ps of their function-mode budget, since lanes 2 to 5 reach their
 core_clk earlier than before and the top's registers with them.
+
+4. Whole sign-off run
+=====================
+
+The whole run of ``signoff/spg_top.toml`` on R22 (eight jobs, with
+``--record``) started while the lane's own whole run in the same clone was
+still going. The lane's run gave **SIGNOFF PASS** (26 checks) with setup
++13.0 ps and hold +5.4 ps, as in R19. The top's run ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL spg_top (not signed off): 24 passed; failed: ir, levels; open: slack, clocks, electrical
+   fail spg_lane: no run of its own has judged this GDS
+   fail pending/*: nothing fails under the pending row spg_top:ir: remove the row
+
+DRC (244 windows), LVS, equivalence, crossings, gatesim, bench, coverage,
+mutants and power passed, and both runs' figures are now the rows of
+``runs/signoff.csv``. The check levels had read the lane's folder before
+the lane's run had written its report; ``--only levels`` after it passed.
+The power figure is 70.0 mW (R20: 69.9 mW, R19: 205.3 mW); the fall after R19 was not looked into.
+
+Static IR drop met the top's 1% on both rails for the first time:
+
+.. code-block:: text
+
+   VSS  clkbuf_6_25_0_core_clk_regs (284.202, 139.86)  6.73 mV  0.96%
+   VDD  clkbuf_6_12_0_core_clk_regs (393.930, 92.07)   6.61 mV  0.94%
+
+R20's worst point, a row end 5.2 um from the first VSS strap, is gone with
+the band rows that end at whole strap pairs. The ir check then failed only
+because its pending row was still listed, and the row was removed.

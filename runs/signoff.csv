@@ -9,23 +9,23 @@ spg_lane,exceptions,6
 spg_lane,hold_slack_ns,0.005421
 spg_lane,max_delays_ns,0.888889
 spg_lane,period_ns,0.888889
-spg_lane,power_mw,16.8713
+spg_lane,power_mw,16.8747
 spg_lane,setup_slack_ns,0.012989
 spg_lane,synth_cells,39402
 spg_lane,timed_endpoints,22443
 spg_lane,wire_length_um,189340
 spg_top,bench_latency,17
 spg_top,bench_samples_per_cycle,256
-spg_top,cell_area_um2,5179.17
-spg_top,core_area_um2,116139
-spg_top,die_area_um2,118111
+spg_top,cell_area_um2,5331.34
+spg_top,core_area_um2,116205
+spg_top,die_area_um2,118178
 spg_top,excepted_endpoints,560
 spg_top,exceptions,10
-spg_top,hold_slack_ns,-0.278945
+spg_top,hold_slack_ns,-0.129198
 spg_top,max_delays_ns,0.888889
 spg_top,period_ns,0.888889
-spg_top,power_mw,205.298
-spg_top,setup_slack_ns,-0.662658
-spg_top,synth_cells,27741
-spg_top,timed_endpoints,35018
-spg_top,wire_length_um,539859
+spg_top,power_mw,70.0287
+spg_top,setup_slack_ns,-0.571775
+spg_top,synth_cells,27971
+spg_top,timed_endpoints,35102
+spg_top,wire_length_um,530561

@@ -24,13 +24,14 @@ The design is **not signed off**. Both levels have full-size RTL that passes
 the self-checking bench, with constraints by mode, and both are routed to
 GDS. The lane's sign-off run passes, but its four-state reset simulation
 does not. The top's latest routed run is R22, whose whole sign-off run is
-open on slack, electrical limits and the checks listed below, besides its
-own clock-tree targets. The figures below come from the runs in
+open on slack, electrical limits and clock-pin slew, besides its own
+clock-tree targets. The figures below come from the runs in
 `runs/index.rst`.
 
 - `spg_lane`: the whole `signoff run signoff/spg_lane.toml` gave
   **SIGNOFF PASS** in R11, R15, R18 and R19 (26 checks passed in R19, lock
-  included), setup +13.0 ps and hold +5.4 ps. Its own measurements and scan
+  included), setup +13.0 ps and hold +5.4 ps, and again at d8bf79b with
+  the same slack. Its own measurements and scan
   shift pass. The four-state reset simulation of its netlist fails, since
   `scan_out` is unknown after reset (pending `reset_lane`).
 - `spg_top`, R22 (`runs/r22_top_trunk.rst`, flow of d8bf79b on the RTL of
@@ -38,7 +39,13 @@ own clock-tree targets. The figures below come from the runs in
   through a registered copy, the lane trunk's buffers stand below the
   north band with a buffer at each lane's core_clk pin, and the band rows
   end at whole supply strap pairs. Detailed route reached 0 violations in
-  28.5 minutes on twelve threads. Its whole sign-off run gives setup
+  28.5 minutes on twelve threads. Its whole sign-off run passed 24 checks,
+  DRC, LVS, equivalence, crossings, gatesim and power among them, and met
+  the 1% static IR drop on both rails (VSS 0.96%, VDD 0.94%). It failed
+  levels, which read the lane's folder before the lane's own whole run in
+  the same clone (**SIGNOFF PASS**) had finished, and passed it with
+  `--only levels` afterwards; and ir, only for its stale pending row, now
+  removed. Both runs' figures are recorded in `runs/signoff.csv`. Its slack check gives setup
   -571.8 / -196.9 / -14.2 ps at SS / TT / FF over 568 endpoints at SS, hold
   -80.5 / -109.1 / -129.2 ps over at most 42 endpoints, lane 5's DAC
   outputs -103.9 ps at SS, 472 slew pins over the limit at SS and one
@@ -55,10 +62,9 @@ own clock-tree targets. The figures below come from the runs in
   estimate, but its detailed route kept 2,387 violations at the fifth pass,
   so the GDS chain does not use it yet.
 - `spg_top`, R20 (`runs/r20_top_routed.rst`) and R19
-  (`runs/r19_top_routed.rst`): R19's whole sign-off run is the one
-  recorded in `runs/signoff.csv`; R20's whole run passed 24 checks, DRC and
+  (`runs/r19_top_routed.rst`): R20's whole run passed 24 checks, DRC and
   LVS among them, and was open on slack, electrical limits, clock slew and
-  IR drop (VSS 1.84%, at a row end that R21's strap-pair rows address).
+  IR drop (VSS 1.84%, at a row end 5.2 um from the first VSS strap).
 - Earlier top runs (R12 to R18, `runs/r12_top_routed.rst`,
   `runs/r14_top_dac_register.rst`, `runs/r17_top_tree.rst`) routed the top
   before the DAC register (R13), then added the register and set the top's
