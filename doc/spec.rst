@@ -484,9 +484,14 @@ wire, so the chain is aimed at about 115 ps at SS from the extracted tree.
 
 The top builds its trees from the placed database as follows.
 
-- The builder's macro tree to the lanes' core_clk pins is replaced by a root
-  buffer at the core_clk pin and one BUFx24 over each half of the die, which
-  reach the lane pins 160 to 210 ps after the port at SS.
+- The builder's macro tree to the lanes' core_clk pins is replaced by a
+  trunk of BUFx24s: a root in the spine, a half buffer in the inner column
+  block of each half, and a pair buffer in each column block, all half a
+  block below the north band, where the band's own nets fill the lower
+  layers. Each lane's core_clk pin has a BUFx8 of its own in the band above
+  it, so that the pair nets reach no register clock pin and global route
+  keeps them to the clock layers. On the placed lane's views they reach the
+  lane pins 168 to 231 ps after the port at SS (R22).
 - Each lane_clkN gets delay buffers at its port until it reaches its lane 10
   to 30 ps after that lane's core_clk. The lane then sees the 40 to 160 ps
   window at its own pins, as its own timing assumed, at every corner. The
