@@ -15,7 +15,10 @@ the following table with its failing case, its severity, the fix taken into
 the specification and the test or run that covers it. Findings R1 to R12 come
 from the first review, S1 to S4 from a second reading of the plan, S5
 from writing the top's constraints, S6 from the lane's clock tree, S7 from
-the top's placed timing, and S8 from the top's clock tree.
+the top's placed timing, and S8 from the top's clock tree. T1 to T5 come
+from a review of two later changes to the architecture, the core reset
+copies (specification 6.2) and the top's clock trunk (specification 8.2),
+worked from the requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +201,67 @@ the top's placed timing, and S8 from the top's clock tree.
        150 to 200 ps and break the crossing, which ranks above the tree
        targets.
      - ``scripts/flat_clock.tcl`` on the routed levels
+   * - T1
+     - The DAC output register tree, delayed to 214 ps after its lane's
+       lane_clk pin, puts the registers 392 to 475 ps after the port at SS,
+       against the 320 ps that specification 8.1 derives from the 355 ps
+       budget. Read as 214 ps from the port instead, the DAC outputs miss
+       shift hold against the mean scan_clk arrival by about 54 ps at FF.
+     - high
+     - Specification 8.1 is corrected: a port budget counts from the mean
+       clock arrival at the registers that launch the port's paths, as
+       sign-off measures it, so the DAC registers' insertion is not part of
+       the 355 ps. The shift-hold case is real and open. On R22 it put two
+       HB4xp67 on each of lane 5's outputs, which cost them -103.9 ps of
+       function setup at SS. Keeping the output paths out of the shift
+       repair and delaying that lane's DAC register tree at its root
+       instead is the fix being tried.
+     - DAC output setup and shift hold in the top's sign-off run (R22:
+       lane 5's outputs -103.9 ps of setup at SS)
+   * - T2
+     - With the lane_clk ports delayed to each lane's core_clk pin, the
+       lanes' ranks sit 534 to 621 ps after the core_clk port at SS and the
+       top's core_clk registers near 415 ps, so flat core_clk skew is 150 to
+       210 ps against 100 ps and insertion exceeds 595 ps.
+     - high
+     - Open, with S8. Taking the delay off lane_clk and building the lane's
+       core_clk tree short would meet both, but moves the window that each
+       lane sees at its pins by the trunk's delay, which shrinks by about
+       40% at FF, so the lane's crossing would have to be timed over a
+       window about 90 ps wider. That needs a new lane and has not been
+       tried.
+     - ``scripts/flat_clock.tcl`` on the routed levels (R22: insertion
+       838.7 ps, skew 533.5 ps)
+   * - T3
+     - The top's core_clk registers at 383 to 446 ps at SS leave the marker
+       and status outputs -109 to -176 ps against 462 ps counted from the
+       core_clk port, and specification 8.1's 300 ps limit itself gives
+       -22 ps by its own formula.
+     - medium
+     - No change to the design. The budgets count from the mean arrival at
+       the launching registers (T1), where the outputs meet the 400 ps. The
+       arrival limits of specification 8.1 are no longer used as budgets.
+     - marker and status output setup in the top's sign-off run (R22: met
+       at SS, TT and FF)
+   * - T4
+     - Each lane_clk is delayed to reach its lane 10 to 30 ps after that
+       lane's core_clk, so a lane sees 50 to 190 ps at its pins at SS, not
+       the 40 to 160 ps that its own sign-off timed. At FF the delay cells
+       shrink faster than the trunk's wire, which can take the early end
+       below 40 ps.
+     - medium
+     - Open. The crossing is judged by flat timing of both levels with the
+       40 to 160 ps window at the top's ports, which times the window that
+       each lane really sees.
+     - ``scripts/flat_timing.tcl`` at SS, TT and FF (R22: the 40 ps end
+       misses by 88.3 to 158.3 ps at SS in every lane, every crossing meets
+       at FF)
+   * - T5
+     - A core reset shorter than two core cycles reaches the lane_clk
+       domain for one edge. A closed idle-lane gate opens only for the next
+       edge, so a disabled lane's gated registers, such as its sticky
+       underflow flag, keep their state through the reset.
+     - low
+     - ``core_rst_n`` must be asserted for at least three core_clk cycles
+       (interface description 1).
+     - bench runs ``core_reset`` (resets of 4.4 ns, about five core cycles)

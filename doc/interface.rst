@@ -46,6 +46,11 @@ Chain ports 20L to 20L+19 belong to lane L, ports 160 to 177 to the top's
 core_clk and apb_clk flops, and port 178 + L to the top's DAC output register
 of lane L.
 
+``core_rst_n`` must be held low for at least three core_clk cycles. A
+disabled lane's clock gate opens only on the lane_clk edge after the reset
+reaches the lane, so a shorter pulse can leave its gated registers, such as
+the sticky underflow flag, unreset.
+
 The markers and status bits are listed in the following table. Each is driven
 straight from a core_clk register, and is 0 during a core reset.
 

@@ -460,17 +460,19 @@ converge, so the GDS is still written from the first route.
 Clock-to-Q of a scan flop is about 104 ps at SS. core_clk reaches a lane's
 interface rank 100 ps (plus or minus 60) after lane_clk reaches the lane's
 registers, each measured from its own pin, so the half-cycle paths have a
-centred tree. The clock-tree targets are derived from the output budgets:
+centred tree. The budgets and the lane's tree targets are as follows.
 
-- A marker or status output has 888.9 - 400 - 27 = 462 ps from the core_clk
-  pin to the port. (t + 104) x 1.05 plus about 60 ps of buffer and wire must
-  fit, so the marker registers get a clock arrival of at most 300 ps.
-- A DAC output has 888.9 - 355 - 27 = 507 ps from the lane_clk port, and is
-  launched by the top's DAC output register of its lane. (t + 104) x 1.05
-  plus about 60 ps of port buffer and wire must fit, so that register gets a
-  clock arrival of at most 320 ps from the port. The lane's tree keeps the
-  target of about 290 ps that was derived from this budget before the top
-  register was added.
+- A port budget counts from the mean clock arrival at the registers that
+  launch or capture the port's paths, as sign-off measures it. A marker or
+  status output therefore has 888.9 - 400 - 27 = 462 ps from its registers'
+  mean arrival to the port, of which 104 x 1.05 ps of clock-to-Q and about
+  60 ps of buffer and wire leave about 290 ps to spare.
+- A DAC output has 507 ps in the same way, counted from the mean arrival at
+  the top's DAC output registers of its lane, so their insertion delay is
+  free in function mode. It is bounded by the hold of the lane's DAC word
+  into them at FF and by shift hold (section 8.2). The lane's tree keeps the
+  target of about 290 ps that was derived when the DAC outputs left the
+  lane's own registers.
 - The interface rank then sits at 390 ps of core_clk, 100 ps after the lane
   registers, which keeps the skew limit.
 

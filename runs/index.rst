@@ -39,9 +39,12 @@ R19    spg_top   GDS        2a4c7d2, clone     -662.7    -251,001.6  -295.3  0  
 R20    spg_top   GDS        ef7ccb0, clone     -476.5    -300,187.6  -143.9  0         0      5,332
 R21    spg_top   GDS        ad93025, clone     -409.9    -54,700     -308.8  0         0      5,241
 R22    spg_top   GDS        d8bf79b, clone     -571.8    -76,310     -129.2  0         0      5,331
+R23    spg_top   GDS        0e84a8d, clean     -571.8    -76,310     -129.2  0         0      5,331
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
-Hold is not judged before the clock tree. R14 to R16 stopped in or after
+R23 is one make signoff call in a fresh clean clone at 0e84a8d, which rebuilt
+both levels to GDS and ran every sign-off step in 202 minutes. Its top is
+R22's layout again, with the same figures. Hold is not judged before the clock tree. R14 to R16 stopped in or after
 the tree step, and their figures are the flow's estimate there: R14's after
 hold repair, R15's setup after setup repair and its hold before the hold
 repair that ran out of buffers, R16's after its function-mode hold repair

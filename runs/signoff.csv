@@ -24,7 +24,7 @@ spg_top,exceptions,10
 spg_top,hold_slack_ns,-0.129198
 spg_top,max_delays_ns,0.888889
 spg_top,period_ns,0.888889
-spg_top,power_mw,70.0287
+spg_top,power_mw,205.026
 spg_top,setup_slack_ns,-0.571775
 spg_top,synth_cells,27971
 spg_top,timed_endpoints,35102

@@ -69,10 +69,17 @@ clock-tree targets. The figures below come from the runs in
   `runs/r14_top_dac_register.rst`, `runs/r17_top_tree.rst`) routed the top
   before the DAC register (R13), then added the register and set the top's
   trees by the DAC outputs' shift hold.
-- `make signoff` has built both levels in a clean clone (R15, R18, R19),
-  but it has not yet run from a clean checkout to its end in one call. At
-  4fabf00 one call built the lane to GDS in 49 minutes and the top through
-  global route in a further hour before it was stopped for R22.
+- `make signoff` ran from a clean checkout to its end in one call at
+  0e84a8d (R23, a fresh clone, 202 minutes). It rebuilt R22 exactly (the
+  same slack, hold cells and utilization). The lane's whole sign-off run
+  gave **SIGNOFF PASS** (26 checks), and the top's gave SIGNOFF OPEN with
+  26 checks passed, levels included, and slack, clocks and electrical open.
+  Scan shift passed at both levels, and the reset simulations of the RTL
+  and of the top's netlist passed. The steps that failed are the pending
+  items: the top's and flat clock-tree targets, flat crossing timing at SS
+  and the lane's reset simulation. Its power figure was 205.0 mW, where
+  R22's own run gave 70.0 mW on the same layout; the difference has not
+  been looked into.
 
 The open items are listed in `signoff/pending`.
 
