@@ -10,7 +10,7 @@ $(BUILD)/spg_top/stamps/cts.sha: FORCE
 	                 flow/spg_top/trunk.tcl flow/spg_top/cts_repair.tcl flow/spg_top/shift_hold.tcl \
 	                 flow/spg_top/grt_setup.tcl)
 $(BUILD)/spg_top/stamps/eco.sha: FORCE
-	$(call stamp,$@,flow/spg_top/eco.tcl flow/spg_top/legalize.tcl)
+	$(call stamp,$@,flow/spg_top/eco.tcl flow/spg_top/eco_route.tcl flow/spg_top/legalize.tcl)
 $(BUILD)/spg_top/stamps/route.sha: FORCE
 	$(call stamp,$@,flow/spg_top/route.cfg.mk flow/spg_top/grt_setup.tcl flow/spg_top/legalize.tcl)
 $(BUILD)/spg_top/stamps/drt.sha: FORCE
@@ -53,16 +53,21 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done $(BUILD)/spg_top/stamps/d
 	touch $@
 
 # Design rules, setup and hold are repaired on the routed database with
-# extracted parasitics (eco.tcl). The stage reads 5_3_fillcell.odb and
-# writes 5_4_eco.odb, which the finishing step does not read yet: on R21
-# the repair itself worked, but the detailed route after it still had
-# 2,387 violations at its fifth pass, where the first route had 13.
+# extracted parasitics, in function mode and then in shift mode, each in a
+# session of its own with its own SDC. The route session then routes every
+# net again in detail from the guides, with new guides for the changed nets,
+# and its database replaces the route stage's for finishing.
+ECO_ROUTE := DETAILED_ROUTE_END_ITERATION=40
+
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
-	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=func RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
+	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=shift RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 $(ECO_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/spg_top/final_names.tcl do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds
