@@ -50,14 +50,68 @@ if {$mode eq "func"} {
   write_spef $spef
 }
 
-# Each net that the repair makes or changes takes the placement estimate:
-# the estimate comes first and the SPEF then replaces it for every net that
-# the routed database had. The global router stays out of the repair. With
-# its estimate, R20's setup repair stopped on GRT-0229 (edge usage 65535) and
-# GRT-0703 in the router's own update.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-summary "before repair"
+# Each net that the repair makes or changes takes the placement estimate,
+# and every other net its extracted parasitics. The global router stays out
+# of the repair: with its estimate, R20's setup repair stopped on GRT-0229
+# (edge usage 65535) and GRT-0703 in the router's own update. A net whose
+# pins changed keeps its name, so the whole SPEF read back over the
+# estimate gave such nets their old wires: on R28 repair then met the same
+# slew misses in each round and buffered them again.
+proc kept_nets {} {
+  set kept [dict create]
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::routed $name]} {
+      lassign [dict get $::routed $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    }
+    dict set moved $name 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $::routed_pins $name]} continue
+    set pins {}
+    set same 1
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {[dict exists $moved $inst]} { set same 0; break }
+      lappend pins "$inst/[[$iterm getMTerm] getName]"
+    }
+    if {!$same} continue
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    if {[lsort $pins] eq [dict get $::routed_pins $name]} { dict set kept [string map {\\ ""} $name] 1 }
+  }
+  return $kept
+}
+
+# The SPEF names its nets through a name map, and both sides are compared
+# without escapes
+proc annotate {} {
+  set kept [kept_nets]
+  set input  [open $::spef]
+  set output [open $::env(RESULTS_DIR)/5_4_eco_kept.spef w]
+  set names [dict create]
+  set keep 1
+  set count 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ ""} $name]
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+      set name [expr {[dict exists $names $index] ? [dict get $names $index] : [string map {\\ ""} $index]}]
+      set keep [dict exists $kept $name]
+      incr count $keep
+    }
+    if {$keep} { puts $output $line }
+    if {[string match {\*END*} $line]} { set keep 1 }
+  }
+  close $input
+  close $output
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_kept.spef }
+  puts "eco $::mode: extracted parasitics on $count nets, placement estimate on the rest"
+}
+
 
 # ----------------------------------------------------------------------------
 # Cells as routed
@@ -85,6 +139,8 @@ if {$mode eq "func"} {
 set ::routed [dict create]
 set ::routed_pins [dict create]
 source $state
+annotate
+summary "before repair"
 
 # Cells that a placement hook put down as R0 in an MX row have their supply
 # pins on the wrong rails (PSM-0069 in the final report). They are turned to
@@ -141,8 +197,7 @@ proc legalize_changed {} {
   foreach {inst status} $held { $inst setPlacementStatus $status }
   check_placement -verbose
   puts "eco $::mode: $moving new or resized cells legalized"
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $::spef }
+  annotate
 }
 
 # ----------------------------------------------------------------------------
