@@ -14,13 +14,6 @@ read_db [expr {$mode eq "func" ? "$results/5_3_fillcell.odb" : "$results/5_4_eco
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-set sdc [expr {$mode eq "func" ? $::env(TOP_SDC_FILE) : $::env(TOP_SHIFT_SDC_FILE)}]
-set flow_dir [pwd]
-cd [file dirname [file dirname $sdc]]
-read_sdc $sdc
-cd $flow_dir
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] legalize.tcl]
@@ -30,6 +23,8 @@ proc summary {label} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+  report_checks -path_delay max -format end -group_path_count 3 -digits 1
+  report_checks -path_delay min -format end -group_path_count 3 -digits 1
   puts "eco $::mode: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
 }
 
@@ -140,6 +135,19 @@ set ::routed [dict create]
 set ::routed_pins [dict create]
 source $state
 annotate
+
+# The SDC counts the port budgets from the register nearest the clock's mean
+# arrival, so it is read with the parasitics in place, as sign-off reads it.
+# Read before them, the shift session counted the chain outputs from another
+# register and found 187 hold misses (scan_out[45] -144.8 ps), where
+# sign-off's worst shift output hold on R28 was -11.4 ps.
+set ::clock_tree_built 1
+set sdc [expr {$mode eq "func" ? $::env(TOP_SDC_FILE) : $::env(TOP_SHIFT_SDC_FILE)}]
+set flow_dir [pwd]
+cd [file dirname [file dirname $sdc]]
+read_sdc $sdc
+cd $flow_dir
+set_propagated_clock [all_clocks]
 summary "before repair"
 
 # Cells that a placement hook put down as R0 in an MX row have their supply

@@ -9,12 +9,6 @@ read_db $results/5_4_eco_shift.odb
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-set flow_dir [pwd]
-cd [file dirname [file dirname $::env(TOP_SDC_FILE)]]
-read_sdc $::env(TOP_SDC_FILE)
-cd $flow_dir
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
@@ -111,10 +105,20 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $results/5_4_eco_routed.spef
 write_spef $spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+
+# Read with the parasitics in place, for the budgets' reference register
+set ::clock_tree_built 1
+set flow_dir [pwd]
+cd [file dirname [file dirname $::env(TOP_SDC_FILE)]]
+read_sdc $::env(TOP_SDC_FILE)
+cd $flow_dir
+set_propagated_clock [all_clocks]
 puts "eco route: routed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "eco route: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
+report_checks -path_delay max -format end -group_path_count 3 -digits 1
+report_checks -path_delay min -format end -group_path_count 3 -digits 1
 
 write_db $results/5_4_eco.odb
