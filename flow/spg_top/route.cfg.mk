@@ -12,3 +12,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_setup.tcl
 # every changed net. The top is routed as the tree left it, and its misses
 # are read on the routed database with extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_trunk.tcl
