@@ -214,21 +214,24 @@ proc legalize_changed {} {
 # The HB delay cells serve hold repair only, as in the tree step. A second
 # setup repair follows legalization, which moves the new cells up to the
 # next free sites in the crowded north rows.
+# Design repair estimates every net again from the placement, which drops
+# the extracted parasitics: after it, R29's hold repair saw -14.1 ps where
+# the extracted view showed -78.9 ps, and left that miss. The parasitics
+# are therefore set again after each repair command.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_dont_use $delay_cells
-legalize_changed
-summary "first round, placement estimate for changed nets"
-
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_dont_use $delay_cells
-legalize_changed
-summary "second round, placement estimate for changed nets"
+proc repair_round {label} {
+  repair_design -slew_margin 20 -cap_margin 20
+  annotate
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  annotate
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use $::delay_cells
+  legalize_changed
+  summary "$label round, placement estimate for changed nets"
+}
+set ::delay_cells $delay_cells
+repair_round first
+repair_round second
 
 write_db $results/5_4_eco_$mode.odb
