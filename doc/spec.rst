@@ -670,7 +670,14 @@ enables free, so that scan_clk reaches every flop behind the lane clock
 gate. The top's shift constraints, one SDC file for sign-off and the flow's
 shift hold step, also hold ``scan_mode`` at 1 by case analysis. No DAC output
 path is then timed or repaired in shift, and no tree is moved for shift
-output hold. The lane's own shift constraints leave scan_mode free, because
+output hold. Where the lanes are read as macros, the same file holds the
+lanes' ``scan_en`` pins at 1, as it holds the top's own scan-enable pins.
+Inside a lane scan_en reaches the flops' scan enables, which the lane's
+shift constraints hold at 1, and the clock gate's test enable and the chain
+output gates, which the lane's own shift sign-off times against its port
+budget. The lane's timing view is written from the flow constraints, which
+leave scan_en free, and carries the enable tree's arc to the falling-edge
+rank (661 ps of setup at SS), which shift never exercises. The lane's own shift constraints leave scan_mode free, because
 in the lane it is a test enable of the lane clock gate, and OpenSTA passes no
 clock edge through an ASAP7 clock gate whose test enable is held. The flat
 shift timing of the top with its lanes therefore holds scan_mode only at the
