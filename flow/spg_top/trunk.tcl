@@ -37,7 +37,8 @@ proc pin_buffer {name lane pin input} {
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   set box [[[$block findInst u_lane$lane] findITerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$::pin_cell getWidth] / 2}]
+  set centre [band_supply_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  set x [expr {round($centre * [$block getDbUnitsPerMicron]) - [$::pin_cell getWidth] / 2}]
   # Above the lane's 2.16 um halo, in the first rows of the strip; the
   # detailed placer then puts it on a legal site
   set y [expr {[$box yMax] + round(2.5 * [$block getDbUnitsPerMicron])}]
@@ -61,6 +62,38 @@ proc tap_buffer {name x input depth} {
   return $output
 }
 
+# Band cells over the lanes reach the M6 straps only through the M5 stubs
+# between the band's rails and the strap pair above the lanes' halo. At a
+# lane's west edge the halo leaves out the VSS stub, and R28's trunk repeater
+# there, 4.3 um of rail from the next VSS stub, dropped 11.7 mV of VSS
+# (1.67%). A band buffer is centred on the nearest place where both rails
+# have a stub.
+proc band_supply_x {x} {
+  set block [ord::get_db_block]
+  set band  [expr {[[$block getCoreArea] yMax] - round(1.5 * [$block getDbUnitsPerMicron])}]
+  foreach rail {VDD VSS} {
+    set stubs($rail) {}
+    foreach swire [[$block findNet $rail] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMax] < $band} continue
+        lappend stubs($rail) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set reach  [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set target [expr {round($x * [$block getDbUnitsPerMicron])}]
+  set best ""
+  foreach ground $stubs(VSS) {
+    foreach power $stubs(VDD) {
+      if {abs($power - $ground) > $reach} continue
+      set centre [expr {($power + $ground) / 2}]
+      if {$best eq "" || abs($centre - $target) < abs($best - $target)} { set best $centre }
+    }
+  }
+  if {$best eq ""} { error "trunk: no supply stubs of both rails in the north band" }
+  return [ord::dbu_to_microns $best]
+}
+
 # Long trunk wires are cut by repeaters at most trunk_span um apart. At
 # global route a 183 um trunk net took 105 ps and 334 ps of slew at SS, and
 # with repeaters every 46 um the same run took 138 ps through three more
@@ -76,6 +109,9 @@ proc trunk_run {name x0 x1 input depth} {
     set over_rows 0
     foreach left [concat $::env(SPG_COLUMN_X) $::env(SPG_SPINE_X)] width [concat [lrepeat 4 $::env(SPG_COLUMN_WIDTH)] $::env(SPG_SPINE_WIDTH)] {
       if {$x >= $left && $x <= $left + $width} { set over_rows 1 }
+    }
+    if {!$over_rows} {
+      set x [expr {[band_supply_x $x] - [ord::dbu_to_microns [$::trunk_cell getWidth]] / 2.0}]
     }
     set net [trunk_buffer ${name}_repeater$index $x $net [expr {$over_rows ? $depth : 0}]]
   }
