@@ -12,7 +12,7 @@ $(BUILD)/spg_top/stamps/cts.sha: FORCE
 $(BUILD)/spg_top/stamps/eco.sha: FORCE
 	$(call stamp,$@,flow/spg_top/eco.tcl flow/spg_top/eco_route.tcl flow/spg_top/legalize.tcl)
 $(BUILD)/spg_top/stamps/route.sha: FORCE
-	$(call stamp,$@,flow/spg_top/route.cfg.mk flow/spg_top/grt_setup.tcl flow/spg_top/grt_trunk.tcl flow/spg_top/legalize.tcl)
+	$(call stamp,$@,flow/spg_top/route.cfg.mk flow/spg_top/grt_setup.tcl flow/spg_top/grt_final.tcl flow/spg_top/grt_trunk.tcl flow/spg_top/legalize.tcl)
 $(BUILD)/spg_top/stamps/drt.sha: FORCE
 	$(call stamp,$@,flow/spg_top/route_eco.tcl)
 $(BUILD)/spg_top/stamps/final.sha: FORCE

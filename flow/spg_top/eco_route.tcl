@@ -111,6 +111,11 @@ proc summary {label} {
   puts "eco route: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
   report_checks -path_delay max -format end -group_path_count 3 -digits 1
   report_checks -path_delay min -format end -group_path_count 3 -digits 1
+  set arrivals {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend arrivals [format %.1f [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise]]
+  }
+  puts "eco route: lanes' core_clk pins [join $arrivals {, }] ps"
 }
 routed_parasitics
 

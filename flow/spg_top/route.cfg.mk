@@ -2,7 +2,7 @@
 # route.cfg.mk : ORFS settings of the top's routing
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_final.tcl
 
 # The stock step repairs timing with global-route parasitics and then
 # reroutes the changed nets incrementally. On R10's tree (setup -654 ps over
