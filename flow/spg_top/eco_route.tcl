@@ -12,11 +12,11 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# Nets to route again
+# Nets that the repair changed
 # ----------------------------------------------------------------------------
-# A net is routed again when one of its cells is new, resized or moved, or
-# when its pins differ from the routed database's (a removed buffer or
-# swapped inputs)
+# A net has changed when one of its cells is new, resized or moved, or when
+# its pins differ from the routed database's (a removed buffer or swapped
+# inputs)
 set ::routed [dict create]
 set ::routed_pins [dict create]
 source $results/5_4_eco_routed_cells.tcl
@@ -51,21 +51,7 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-puts "eco route: [dict size $changed] nets to route again"
-
-# The router marks a net for its incremental pass when a pin joins it, so
-# one pin of each changed net is joined again after its wires are removed
-global_route -start_incremental -allow_congestion
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco route: [dict size $changed] nets changed by the repair"
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -80,6 +66,16 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# Global route runs again on every net. Its incremental mode does nothing
+# in a session that has not routed globally: R29's first route session
+# routed in detail only the nets with guides, to 0 violations, and left the
+# repair's new nets unrouted. The trunk nets keep their guides.
+source [file join [file dirname [info script]] grt_final.tcl]
+set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -verbose"}]
+global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+spg_restore_trunk_guides
+
+
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var drt_args OR_SEED -or_seed 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -87,8 +83,9 @@ append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$drt_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco route: nets left unrouted"
+if {![design_is_routed -verbose]} {
+  write_db $results/5_4_eco_unrouted.odb
+  error "eco route: nets left unrouted, database in 5_4_eco_unrouted.odb"
 }
 
 # ----------------------------------------------------------------------------
