@@ -465,11 +465,19 @@ of one cell, which the router cannot clear in a full row, is removed by a
 route ECO in the same session: the cell is moved to the nearest free sites,
 its nets are unrouted, and detailed route runs again on them.
 
-A repair stage of its own reads the routed top with the extracted
-parasitics, repairs slew, capacitance, setup and hold at the slow and fast
-corners, legalizes the new cells, routes the changed nets globally and
-every net again in detail from the guides. Its detailed route does not yet
-converge, so the GDS is still written from the first route.
+A repair stage of its own follows the route and precedes finishing. It
+reads the routed top with the extracted parasitics and repairs slew,
+capacitance, setup and hold at the slow and fast corners, first in function
+mode and then in shift mode, each in a session of its own with its own
+constraints. Every net that the repair changes takes the placement estimate
+and every other net its extracted parasitics, and the constraints are read
+with the parasitics in place, because the port budgets count from the
+register nearest the mean clock arrival. Only new and resized cells are
+legalized, with every other cell locked. Global route then gives the
+changed nets new guides, and every net is routed again in detail from the
+guides. The hold misses left on the routed database take delay cells in
+front of the register input, routed in the same session, which keeps every
+other wire. The GDS is written from this stage's database.
 
 8. Budgets and margins
 ======================

@@ -21,7 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {[llength $guides]} { dict set ::spg_trunk_guides [$net getName] $guides }
 }
-puts "grt final: guides of [dict size $::spg_trunk_guides] trunk nets kept from the tree step"
+puts "grt final: guides of [dict size $::spg_trunk_guides] trunk nets kept"
 
 proc spg_restore_trunk_guides {} {
   set tech [ord::get_db_tech]
