@@ -477,7 +477,15 @@ legalized, with every other cell locked. Global route then gives the
 changed nets new guides, and every net is routed again in detail from the
 guides. The hold misses left on the routed database take delay cells in
 front of the register input, routed in the same session, which keeps every
-other wire. The GDS is written from this stage's database.
+other wire. Its detailed route does not yet converge in the north rows of
+column block 3, where the repair's cells go, so the GDS is still written
+from the first route.
+
+The tree step balances the core_clk trunk on a global route of its own. The
+final global route keeps the trunk nets' guides from it, since with the
+repairs in the north rows it took the trunk nets on detours over the lanes.
+Trunk buffers in the north band stand where both rails have an M5 stub to
+the strap pair above the lanes' halo.
 
 8. Budgets and margins
 ======================

@@ -55,19 +55,21 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done $(BUILD)/spg_top/stamps/d
 # Design rules, setup and hold are repaired on the routed database with
 # extracted parasitics, in function mode and then in shift mode, each in a
 # session of its own with its own SDC. The route session then routes every
-# net again in detail from the guides, with new guides for the changed nets,
-# and its database replaces the route stage's for finishing.
+# net again from the guides and writes 5_4_eco.odb, which finishing does not
+# read yet. On R29 the repair took setup to +20 ps and the slew pins to 8 on
+# the estimate, but its detailed route stood at 139 violations after 24
+# passes (R32: 101 after 14) when it was stopped, nearly all in the north
+# rows at the west edge of column block 3.
 ECO_ROUTE := DETAILED_ROUTE_END_ITERATION=40
 
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=func RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=shift RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 $(ECO_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/spg_top/final_names.tcl do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds
