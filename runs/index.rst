@@ -48,6 +48,10 @@ R27    spg_lane  GDS        af5f4ad, clean     -0.4      -0.4        +5.1    0  
 R27    spg_top   GDS        af5f4ad, clean     -660.4    -114,766    -81.2   0         0      5,070
 R28    spg_lane  GDS        70fa44a, clean     +15.7     0           +4.7    0         0      5,857
 R28    spg_top   GDS        70fa44a, clean     -641.8    -63,000     -86.1   0         0      5,066
+R29    spg_top   route ECO  75ec638, R28       +20.0     0           -81.6   -         139    -
+R30    spg_top   global     probe, R28         -         -           -       0         -      -
+R31    spg_top   global     28e172d, R28       -         -           -       0         -      -
+R32    spg_top   GDS        3b25d80, R28       -521.7    -56,775.8   -29.0   0         0      5,061
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 R24 and R25 are tree steps of the revised clock plan on R23's placement,
@@ -65,6 +69,15 @@ clone at 70fa44a whose lane stages were built at 89939bb with the same
 inputs; both levels' figures are their sign-off runs' (setup at the worst
 corner for the lane, function setup at SS with the sum of its misses, which
 sign-off gives to the ns, and the worst hold for the top).
+R29 to R32 ran on R28's placement in copies of its build
+(``r29_route_eco.rst``). R29 is the route ECO on R28's routed top; its
+timing is the stage's own estimate after repair (function setup at SS and
+the worst hold), and its DRC count the router's count when it was stopped
+after 24 passes. R30 and R31 are tree steps judged at the final global
+route (trunk delay only). R32 is R31's tree routed with the tree step's
+trunk guides kept; its timing is flat timing (function setup at SS, TNS,
+and the worst hold over SS, TT and FF) and its area the routed top's cell
+area.
 R23 is one make signoff call in a fresh clean clone at 0e84a8d, which rebuilt
 both levels to GDS and ran every sign-off step in 202 minutes. Its top is
 R22's layout again, with the same figures. Hold is not judged before the clock tree. R14 to R16 stopped in or after
@@ -103,6 +116,7 @@ The records of the runs that decided something are ``r01_lane_taps.rst``
 ``r17_top_tree.rst`` (R17 and R18), ``r19_top_routed.rst``,
 ``r20_top_routed.rst``, ``r21_top_reset_eco.rst``,
 ``r22_top_trunk.rst``, ``r23_power.rst`` (the power figures of R22 and
-R23), ``r26_clock_plan.rst`` (R24 to R27) and ``r28_release.rst``. R07's figures are from
+R23), ``r26_clock_plan.rst`` (R24 to R27), ``r28_release.rst`` and
+``r29_route_eco.rst`` (R29 to R32). R07's figures are from
 before legalization, with fence scripts that were not kept. The
 area of a top run is its own standard-cell area.

@@ -46,13 +46,37 @@ as a whole is therefore not signed off.
   R27's layout it took setup to -51.9 ps and the slew pins to 29 on the
   placement estimate, but its detailed route over the kept wires did not
   converge, so it is not in the GDS chain (`runs/r28_release.rst`).
-- The core_clk trunk reached the lanes 322.0 to 338.8 ps after the port
-  on the tree step's own global route, and 275.3 to 492.3 ps after the
-  final route, because the final route takes the trunk nets on other
-  paths. T - d is within the lane's bound in lane 0 only, and the flat
-  crossing misses 10 of 64 items at SS, 3 at TT and 1 at FF. Flat core_clk
-  insertion is 760.1 ps (595) with 355.0 ps of skew over the hierarchy
-  (100).
+- The core_clk trunk of R28 reached the lanes 322.0 to 338.8 ps after the
+  port on the tree step's own global route, and 275.3 to 492.3 ps after the
+  final route, because the final route took the trunk nets on other paths.
+
+Since version 1.0 the flow has changed in four places, each judged on R28's
+placement in runs R29 to R32 (`runs/r29_route_eco.rst`). R32 is the top
+rebuilt from its tree step at 28e172d and routed at 3b25d80, with R28's
+placement and lane; its figures below come from sign-off's ir, clocks,
+routing and electrical checks and the own scripts, not from a whole sign-off
+run.
+
+- The final global route keeps the trunk nets' guides from the tree step,
+  and detailed route follows them. R32's trunk reaches the lanes 302.0 to
+  340.6 ps after the port at SS (spread 38.6 ps, R28 217.0 ps). The flat
+  crossing misses 5 of 64 items at SS (-6.2 to -19.5 ps at the 40 ps end)
+  and none at TT or FF. T - d is still up to 22 ps over the lane's bound at
+  SS, and core_clk insertion is 629.9 ps (595) with 198.8 ps of skew over
+  the hierarchy (100).
+- Trunk buffers in the north band stand where both rails reach the straps.
+  R32's IR drop is 0.75% VDD and 0.80% VSS, within 1%, and its clocks and
+  routing checks pass.
+- The top's shift SDC holds the lanes' `scan_en` pins at 1 where the lanes
+  are macros, which removes R28's shift setup miss (-290.1 ps), an arc of
+  the lane view that shift never exercises.
+- The route ECO stage repairs in function and shift mode on extracted
+  parasitics. On R29 (R28's layout) it took setup from -641.8 ps to
+  +20.0 ps and the slew pins from 639 to 8 on the estimate, but its detailed
+  route stood at 139 violations after 24 passes in the north rows of column
+  block 3, so it stays out of the GDS chain. Setup (R32 flat: -521.7 ps at
+  SS) and slew (660 pins) stay open for that reason.
+
 - The hand-off views of both levels are built by `make handoff` from R28's
   databases (22 files), and `make handoff-check` passes on them: the top's
   Liberty agrees with the routed top's own timing within 0.7 ps at SS, TT
@@ -88,7 +112,10 @@ test.
 
 The figures below come from the runs named beside them. R28 is the release
 run, one make signoff at 70fa44a in a clean clone (`runs/r28_release.rst`).
-Earlier runs are named where R28 did not measure an item.
+R32 is the top rebuilt from its tree step on R28's placement with the flow
+of 3b25d80 (`runs/r29_route_eco.rst`), measured by sign-off's ir, clocks,
+routing and electrical checks and the own scripts only. Earlier runs are
+named where neither measured an item.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -97,23 +124,23 @@ Earlier runs are named where R28 did not measure an item.
 | Bench mutants (all, control) | 26 of 30, 14 of 20 | lane 29, 18; top 29, 18 (survivors 15, 94, 95) | R28, sign-off mutants |
 | RTL coverage (lines, branches) | 90%, 90% | lane 99.1%, 98.3%; top 98.8%, 97.2% | R28, sign-off coverage |
 | Lane cells | about 40,000 synthesized | 39,402 synthesized, 41,040 routed, FIR_TAPS 3 | R28, sign-off size and `scripts/vt_share.tcl` |
-| Top cells | about 28,000 | 28,100 synthesized, 33,523 routed, without macros | R28, sign-off size and `scripts/vt_share.tcl` |
+| Top cells | about 28,000 | 28,100 synthesized, 33,523 routed (R32: 33,473), without macros | R28, sign-off size and `scripts/vt_share.tcl`; R32 |
 | Setup and hold, lane, SS/TT/FF, both modes | no violation | setup +15.7 ps, hold +4.7 ps at worst | R28, sign-off slack |
 | Setup at SS, top, after the tree | no violation | -100.4 ps (TNS -232.7 ps) at the end of the tree step, after its second round's hold repair and legalization (R27: -15.7 ps), estimate | R28, flow log |
-| Setup, top, routed | no violation | -641.8 / -234.3 / -90.9 ps at SS / TT / FF into `g_memory[6].u_pattern_ctrl.issue_addr[4]` (1,015 of 15,869 endpoints at SS) | R28, sign-off slack |
-| Hold, top, SS/TT/FF | no violation | -4.3 / -54.4 / -86.1 ps into `g_memory[7].u_pattern_ctrl.pending_word[0]`; shift output hold -11.4 ps at FF at `scan_out[185]` | R28, sign-off slack |
+| Setup, top, routed | no violation | -641.8 / -234.3 / -90.9 ps at SS / TT / FF into `g_memory[6].u_pattern_ctrl.issue_addr[4]` (1,015 of 15,869 endpoints at SS); R32 flat -521.7 / -186.5 / -26.8 ps | R28, sign-off slack; R32, `scripts/flat_timing.tcl` |
+| Hold, top, SS/TT/FF | no violation | -4.3 / -54.4 / -86.1 ps into `g_memory[7].u_pattern_ctrl.pending_word[0]`; shift output hold -11.4 ps at FF at `scan_out[185]`; R32 flat function +3.4 / -15.0 / -29.0 ps | R28, sign-off slack; R32, `scripts/flat_timing.tcl` |
 | DAC output budget at the top | 355 ps, 40 ps hold | met at all 1,536 outputs: setup +230.9 ps at SS, hold +11.2 ps at FF; no DAC output path in shift | R28, sign-off timing tables |
-| Electrical limits, top | Liberty and SDC limits | 632 / 320 / 241 slew pins at SS / TT / FF (worst 1.042 ns), 9 to 10 capacitance pins | R28, sign-off electrical |
+| Electrical limits, top | Liberty and SDC limits | 660 / 298 / 262 slew pins at SS / TT / FF (worst 0.953 ns), 13 capacitance pins (R28: 632 slew pins) | R32, sign-off electrical |
 | Lane utilization | 52% at floorplan | 52.1% at floorplan, 54.3% routed | CI, R28 `scripts/utilization.tcl` |
-| Top utilization | 53% at floorplan | 53.0% of rows at floorplan (CI at 4d44d7a); 61.8% routed | R28, `scripts/utilization.tcl` |
+| Top utilization | 53% at floorplan | 53.0% of rows at floorplan (CI at 4d44d7a); 61.8% routed (R32: 61.7%) | R28, R32, `scripts/utilization.tcl` |
 | Outline and die area | 5:1; lane at most 11,250 um2, top at most 120,500 um2 | 4.88:1 (759.456 x 155.790 um); lane 11,031 um2, top 118,316 um2 | R28, sign-off goals |
-| SLVT share | at most 25% | lane 10.47%, top 13.15%, routed | R28, `scripts/vt_share.tcl` |
-| Hold buffers and delay cells | under 8% of cell area | lane 1.02% (function 0.99%, shift 0.03%), top 1.50% (function 0.78%, shift 0.72%) | R28, `scripts/hold_share.tcl` |
-| Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+63.6 ps at the early end at SS); flat on the routed top: 10 of 64 items missed at SS (down to -195.3 ps in lane 6), 3 at TT, 1 at FF | R28, `scripts/crossing_slack.tcl`, `scripts/flat_timing.tcl`, tables in `doc/integration.rst` |
+| SLVT share | at most 25% | lane 10.47%, top 13.15% (R32: 13.12%), routed | R28, R32, `scripts/vt_share.tcl` |
+| Hold buffers and delay cells | under 8% of cell area | lane 1.02% (function 0.99%, shift 0.03%), top 1.50% (function 0.78%, shift 0.72%); R32 top 1.39% (0.78%, 0.61%) | R28, R32, `scripts/hold_share.tcl` |
+| Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+63.6 ps at the early end at SS, R28); flat on the routed top: R32 5 of 64 items missed at SS (-6.2 to -19.5 ps at the 40 ps end), none at TT or FF (R28: 10, 3 and 1 missed, tables in `doc/integration.rst`) | R28, `scripts/crossing_slack.tcl`; R32, `scripts/flat_timing.tcl` |
 | Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 248.1 ps, skew 62.4 ps at SS from the lane pin; flat 267.8 to 269.1 ps from the top's ports | R28, `scripts/clock_tree.tcl`, `scripts/flat_clock.tcl` |
 | Rank offset (rank after lane registers, lane pins) | centre of the corner's window +/- 60 ps | -97.8 SS (centre -105), -75.7 TT (-58), -64.5 FF (-24) | R28, `scripts/clock_tree.tcl` |
-| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy | flat at SS: insertion 760.1 ps, skew 355.0 ps, the top's registers 297.4 ps, trunk 275.3 to 492.3 ps; TT 644.6 ps, FF 578.8 ps | R28, `scripts/flat_clock.tcl`, `scripts/clock_tree.tcl` |
-| Static IR drop | 1% lane, 1% top | lane 0.24% VDD, 0.30% VSS at 16.86 mW; top 0.77% VDD, 1.67% VSS (11.7 mV at a trunk repeater in the top row), with each lane at 16.86 mW | R28, sign-off ir (repeated top run) |
+| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy | flat at SS: insertion 629.9 ps, skew 198.8 ps, the top's registers 181.0 ps, trunk 302.0 to 340.6 ps; TT 526.0 ps, FF 468.5 ps (R28: 760.1 ps, 355.0 ps, trunk 275.3 to 492.3 ps) | R32, `scripts/flat_clock.tcl` |
+| Static IR drop | 1% lane, 1% top | lane 0.24% VDD, 0.30% VSS at 16.86 mW (R28); top 0.75% VDD, 0.80% VSS with each lane at 16.86 mW (R28: 1.67% VSS at a trunk repeater in the north band) | R28, R32, sign-off ir |
 | Four-state reset simulation | no control output unknown after reset | RTL, lane netlist and top netlist pass (0 faults) | R28, `scripts/reset_xcheck.sh` |
 | Scan chains | at most 350 flops | lane 20 chains, longest 278, all shifted; top 186 chains, all shifted | R28, `scripts/scan_shift.sh` |
 
@@ -140,7 +167,7 @@ build.
 | `make lane-place`, `make top-place` | one level through detailed placement, under `build/flow/`; the top reads the routed lane's views, or the placed lane's with `LANE_VIEW_DIR=views` |
 | `make lane-cts lane-grt lane-route lane-final lane-views-routed` | the lane's back end to GDS and its routed views |
 | `make lane-scan-shift lane-measure lane-signoff` | the scan shift simulation, the own measurement scripts and a whole sign-off run on the routed lane |
-| `make top-cts top-grt top-route top-eco top-final` | the top's scan chains, clock tree, routing and GDS, with the routed lanes as blocks; `top-eco` repairs design rules, setup and hold with extracted parasitics and routes the top again in detail, into a copy that the GDS step does not read yet |
+| `make top-cts top-grt top-route top-eco top-final` | the top's scan chains, clock tree, routing and GDS, with the routed lanes as blocks; `top-eco` repairs design rules, setup and hold with extracted parasitics in both modes and routes the top again, into `5_4_eco.odb`, which the GDS step does not read, since its detailed route does not converge yet |
 | `make top-measure flat-measure` | the own scripts on the routed top, and flat timing and clock figures across both levels |
 | `make signoff` | every level from a clean checkout to GDS, a whole sign-off run of each, recorded in `runs/signoff.csv`, and every own script, three steps at a time (`SIGNOFF_JOBS`); the lane's steps start while the top is built; logs in `build/final/` |
 | `make handoff`, `make handoff-check` | after `make signoff`, the hand-off views of both levels from the routed databases into `build/handoff/` with `MANIFEST.txt`, and the check of those views against the netlists, the GDS and the routed top's own timing at SS, TT and FF |
