@@ -2,9 +2,9 @@
 .. r29_route_eco.rst : route ECO in the chain, trunk guides and band supply
 .. ============================================================================
 
-==================================================================
+===================================================================
 R29 to R32: the route ECO stage, the trunk's guides and band supply
-==================================================================
+===================================================================
 
 1. Cause
 ========
@@ -170,23 +170,23 @@ runs them; its whole sign-off run was not made.
 
 The following table compares R32 with R28 on the items that both measured.
 
-=========================================  ====================  ====================
-Item                                       R28                   R32
-=========================================  ====================  ====================
-trunk T at SS (flat)                       275.3 to 492.3 ps     302.0 to 340.6 ps
-lanes with T - d in bound, SS / TT / FF    1 / 1 / 0             3 / 1 / 0
-core_clk insertion over the hierarchy      760.1 ps              629.9 ps
-core_clk skew, hierarchy / top registers   355.0 / 297.4 ps      198.8 / 181.0 ps
-flat crossing items missed, SS / TT / FF   10 / 3 / 1            5 / 0 / 0
-worst flat crossing item at SS             -195.3 ps             -19.5 ps
-flat setup, function, SS                   -641.8 ps             -521.7 ps
-flat hold, function, SS / TT / FF          -4.3 / -54.4 / -86.1  +3.4 / -15.0 / -29.0
-flat shift hold, SS / TT / FF              -12.1 / -54.4 / -86.1 -10.5 / -15.0 / -29.0
-IR drop, VDD / VSS                         0.77% / 1.67%         0.75% / 0.80%
-slew pins at SS / TT / FF                  632 / 320 / 241       660 / 298 / 262
-hold cells (function, shift)               1.50% (0.78, 0.72)    1.39% (0.78, 0.61)
-SLVT, utilization                          13.15%, 61.8%         13.12%, 61.7%
-=========================================  ====================  ====================
+=========================================  ======================  ======================
+Item                                       R28                     R32
+=========================================  ======================  ======================
+trunk T at SS (flat)                       275.3 to 492.3 ps       302.0 to 340.6 ps
+lanes with T - d in bound, SS / TT / FF    1 / 1 / 0               3 / 1 / 0
+core_clk insertion over the hierarchy      760.1 ps                629.9 ps
+core_clk skew, hierarchy / top registers   355.0 / 297.4 ps        198.8 / 181.0 ps
+flat crossing items missed, SS / TT / FF   10 / 3 / 1              5 / 0 / 0
+worst flat crossing item at SS             -195.3 ps               -19.5 ps
+flat setup, function, SS                   -641.8 ps               -521.7 ps
+flat hold, function, SS / TT / FF          -4.3 / -54.4 / -86.1    +3.4 / -15.0 / -29.0
+flat shift hold, SS / TT / FF              -12.1 / -54.4 / -86.1   -10.5 / -15.0 / -29.0
+IR drop, VDD / VSS                         0.77% / 1.67%           0.75% / 0.80%
+slew pins at SS / TT / FF                  632 / 320 / 241         660 / 298 / 262
+hold cells (function, shift)               1.50% (0.78, 0.72)      1.39% (0.78, 0.61)
+SLVT, utilization                          13.15%, 61.8%           13.12%, 61.7%
+=========================================  ======================  ======================
 
 The five crossing misses at SS are all at the 40 ps end, from the rank's
 ``rank_arm`` into ``arm``, in the lanes whose T - d lies over the bound
