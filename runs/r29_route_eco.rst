@@ -153,8 +153,8 @@ R32's top was rebuilt in a copy of R28's build from its tree step, at
 R28's placement, lane and lane views. Its detailed route reached 0
 violations after 30 passes in 67 minutes, beside R29's route ECO. Its route
 ECO was stopped (section 2), and it was finished from the first route, as
-the chain of d2a89e2 does. Sign-off's ir, clocks, routing and electrical
-checks ran on it with ``--only``, and the own scripts as ``make signoff``
+the chain of d2a89e2 does. Sign-off's slack, ir, clocks, routing and
+electrical checks ran on it with ``--only``, and the own scripts as ``make signoff``
 runs them; its whole sign-off run was not made.
 
 .. code-block:: text
@@ -167,6 +167,11 @@ runs them; its whole sign-off run was not made.
          fail pending/*: nothing fails under the pending row spg_top:ir: remove the row
    OPEN  electrical   0 of 13 items passed
          fail slew/func/SS: 660 pins over; worst _25480_/B 0.9528 ns (at most 0.32)
+   OPEN  slack        27 of 36 items passed
+         fail setup/func/SS: -0.52169 ns, g_memory[6].u_pattern_ctrl.word_addr[0] to word_addr[2];
+              1119 of 15869 endpoints miss
+         fail hold/func/FF: -0.028999 ns, feed_ssc[125] to g_memory[6].u_pattern_ctrl.issue_ce/SI
+         fail output_hold/shift/FF: -0.016011 ns, dac_word[1120] to scan_out[183]
 
 The following table compares R32 with R28 on the items that both measured.
 
@@ -198,6 +203,5 @@ a faster trunk, not a better balance.
 ==============
 
 R32's whole sign-off run, its DRC and LVS, its top scan shift and reset
-simulations and its hand-off views were not run; its slack figures are
-flat timing's. R29 and R32's route ECO results were not routed to the end.
+simulations and its hand-off views were not run. R29 and R32's route ECO results were not routed to the end.
 The R30 change was judged at the final global route only.

@@ -53,9 +53,9 @@ as a whole is therefore not signed off.
 Since version 1.0 the flow has changed in four places, each judged on R28's
 placement in runs R29 to R32 (`runs/r29_route_eco.rst`). R32 is the top
 rebuilt from its tree step at 28e172d and routed at 3b25d80, with R28's
-placement and lane; its figures below come from sign-off's ir, clocks,
-routing and electrical checks and the own scripts, not from a whole sign-off
-run.
+placement and lane; its figures below come from sign-off's slack, ir,
+clocks, routing and electrical checks and the own scripts, not from a whole
+sign-off run.
 
 - The final global route keeps the trunk nets' guides from the tree step,
   and detailed route follows them. R32's trunk reaches the lanes 302.0 to
@@ -113,8 +113,8 @@ test.
 The figures below come from the runs named beside them. R28 is the release
 run, one make signoff at 70fa44a in a clean clone (`runs/r28_release.rst`).
 R32 is the top rebuilt from its tree step on R28's placement with the flow
-of 3b25d80 (`runs/r29_route_eco.rst`), measured by sign-off's ir, clocks,
-routing and electrical checks and the own scripts only. Earlier runs are
+of 3b25d80 (`runs/r29_route_eco.rst`), measured by sign-off's slack, ir,
+clocks, routing and electrical checks and the own scripts only. Earlier runs are
 named where neither measured an item.
 
 | Target | Limit | Measured | Source |
@@ -127,8 +127,8 @@ named where neither measured an item.
 | Top cells | about 28,000 | 28,100 synthesized, 33,523 routed (R32: 33,473), without macros | R28, sign-off size and `scripts/vt_share.tcl`; R32 |
 | Setup and hold, lane, SS/TT/FF, both modes | no violation | setup +15.7 ps, hold +4.7 ps at worst | R28, sign-off slack |
 | Setup at SS, top, after the tree | no violation | -100.4 ps (TNS -232.7 ps) at the end of the tree step, after its second round's hold repair and legalization (R27: -15.7 ps), estimate | R28, flow log |
-| Setup, top, routed | no violation | -641.8 / -234.3 / -90.9 ps at SS / TT / FF into `g_memory[6].u_pattern_ctrl.issue_addr[4]` (1,015 of 15,869 endpoints at SS); R32 flat -521.7 / -186.5 / -26.8 ps | R28, sign-off slack; R32, `scripts/flat_timing.tcl` |
-| Hold, top, SS/TT/FF | no violation | -4.3 / -54.4 / -86.1 ps into `g_memory[7].u_pattern_ctrl.pending_word[0]`; shift output hold -11.4 ps at FF at `scan_out[185]`; R32 flat function +3.4 / -15.0 / -29.0 ps | R28, sign-off slack; R32, `scripts/flat_timing.tcl` |
+| Setup, top, routed | no violation | -641.8 / -234.3 / -90.9 ps at SS / TT / FF into `g_memory[6].u_pattern_ctrl.issue_addr[4]` (1,015 of 15,869 endpoints at SS); R32 -521.7 / -186.5 / -26.8 ps (1,119 endpoints at SS) | R28, sign-off slack; R32, sign-off slack (`--only`) |
+| Hold, top, SS/TT/FF | no violation | -4.3 / -54.4 / -86.1 ps into `g_memory[7].u_pattern_ctrl.pending_word[0]`; shift output hold -11.4 ps at FF at `scan_out[185]`; R32 +3.4 / -15.0 / -29.0 ps (6 endpoints at FF), shift output hold -16.0 ps at FF, no shift setup miss | R28, sign-off slack; R32, sign-off slack (`--only`) |
 | DAC output budget at the top | 355 ps, 40 ps hold | met at all 1,536 outputs: setup +230.9 ps at SS, hold +11.2 ps at FF; no DAC output path in shift | R28, sign-off timing tables |
 | Electrical limits, top | Liberty and SDC limits | 660 / 298 / 262 slew pins at SS / TT / FF (worst 0.953 ns), 13 capacitance pins (R28: 632 slew pins) | R32, sign-off electrical |
 | Lane utilization | 52% at floorplan | 52.1% at floorplan, 54.3% routed | CI, R28 `scripts/utilization.tcl` |
