@@ -42,10 +42,8 @@ as a whole is therefore not signed off.
   `g_memory[6].u_pattern_ctrl.issue_addr[4]`, hold -86.1 ps at FF), on
   electrical (632 slew pins at SS) and on IR drop (VSS 1.67% at a trunk
   repeater in the top row), all from long wires and cells in the crowded
-  north rows. A repair stage on the routed database is the next step: on
-  R27's layout it took setup to -51.9 ps and the slew pins to 29 on the
-  placement estimate, but its detailed route over the kept wires did not
-  converge, so it is not in the GDS chain (`runs/r28_release.rst`).
+  north rows. The IR drop is closed since (R32, below); slack and
+  electrical wait for a route ECO whose detailed route converges.
 - The core_clk trunk of R28 reached the lanes 322.0 to 338.8 ps after the
   port on the tree step's own global route, and 275.3 to 492.3 ps after the
   final route, because the final route took the trunk nets on other paths.
