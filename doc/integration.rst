@@ -85,10 +85,11 @@ IR drop        met, VSS 0.30%                        VSS 1.67% at a trunk repeat
 The figures of R28 (commit 70fa44a) come from its sign-off logs,
 ``build/final/signoff_spg_lane_rerun.log`` and
 ``build/final/signoff_spg_top.log``, and from the lane's
-``build/signoff/spg_lane/report.json``. The open items of the top are the
-pending rows ``spg_top:slack``, ``spg_top:electrical``, ``spg_top:ir``,
-``core_clk_trunk``, ``crossing_flat`` and ``flat_shift``
-(``signoff/pending``).
+``build/signoff/spg_lane/report.json``. At R28 the open items of the top
+were the pending rows ``spg_top:slack``, ``spg_top:electrical``,
+``spg_top:ir``, ``core_clk_trunk``, ``crossing_flat`` and ``flat_shift``.
+R32, a later top on R28's placement, passes sign-off's ir check, and
+``spg_top:ir`` has left ``signoff/pending`` (``runs/r29_route_eco.rst``).
 
 2. Sizes
 ========
@@ -353,8 +354,11 @@ spg_top    VSS    1.67%   11.67    lanes at 16.86 mW each    R28, repeated top s
 The lane's 16.86 mW is at TT on the workload test, in functional mode. The
 top's VSS drop misses its 1% at ``core_clk_trunk_pair6_repeater1`` (580.23,
 154.44), a BUFx24 trunk repeater in the top row over the lanes, where only
-the north band has rows (pending row ``spg_top:ir``). The worst VDD drop is
-at the tree buffer ``clkbuf_3_5_0_core_clk_trunk_tap3_out``.
+the north band has rows. The worst VDD drop is at the tree buffer
+``clkbuf_3_5_0_core_clk_trunk_tap3_out``. The repeater stood 4.3 um of rail
+from the nearest VSS stub, since the lane's halo leaves out the stub at a
+lane's west edge. With the band's trunk buffers on both rails' stubs, R32
+drops 0.75% on VDD and 0.80% on VSS.
 
 The top's run inside ``make signoff`` read the lane's power while the
 lane's own run was being repeated in its folder, and counted each lane at
@@ -584,7 +588,10 @@ Ports                                       Mode   Check  SS        TT        FF
 Every output budget is met except shift hold at FF on ``scan_out[185]``,
 which is 11.4 ps short from the DAC output register ``dac_word[1519]``
 (pending row ``spg_top:slack``). The shift input ``scan_en`` misses setup by
-290.1 ps at SS into ``u_lane0/scan_en``.
+290.1 ps at SS into ``u_lane0/scan_en``, on the lane view's arc to its
+falling-edge rank, which shift never exercises. The shift SDC now holds the
+lanes' ``scan_en`` pins at 1 (specification 8), and R32 has no shift setup
+miss.
 
 Flat timing of R28 (``scripts/flat_timing.tcl``, ``build/final/flat``)
 counts each port budget from the top's own registers, and each DAC budget
