@@ -23,9 +23,13 @@ module spg_phase_gen (
   // --------------------------------------------------------------------------
   // Rate multiples
   // --------------------------------------------------------------------------
+  // Every term of one word's step comes from the same RATE value, so the
+  // rate is registered beside its multiple and carried with the product.
+  logic [23:0] rate_q;
   logic [25:0] rate_x3;
 
   always_ff @(posedge clk) begin
+    rate_q  <= rate;
     rate_x3 <= {2'b00, rate} + {1'b0, rate, 1'b0};
   end
 
@@ -44,20 +48,22 @@ module spg_phase_gen (
   logic [17:0]        spread;
   logic [29:0]        partial [3];
   logic [29:0]        partial_q [3];
+  logic [23:0]        rate_p;
   logic signed [23:0] jitter_q;
 
   assign spread = ssc_en ? ssc : 18'd0;
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
-      partial[g] = {4'b0, rate_multiple(spread[6*g+1 -: 2], rate, rate_x3)}
-                 + {2'b0, rate_multiple(spread[6*g+3 -: 2], rate, rate_x3), 2'b0}
-                 + {rate_multiple(spread[6*g+5 -: 2], rate, rate_x3), 4'b0};
+      partial[g] = {4'b0, rate_multiple(spread[6*g+1 -: 2], rate_q, rate_x3)}
+                 + {2'b0, rate_multiple(spread[6*g+3 -: 2], rate_q, rate_x3), 2'b0}
+                 + {rate_multiple(spread[6*g+5 -: 2], rate_q, rate_x3), 4'b0};
     end
   end
 
   always_ff @(posedge clk) begin
     partial_q <= partial;
+    rate_p    <= rate_q;
     jitter_q  <= sj_en ? sj : 24'd0;
   end
 
@@ -72,7 +78,7 @@ module spg_phase_gen (
 
   always_ff @(posedge clk) begin
     correction_q  <= product[41:24];
-    rate_jitter_q <= $signed({2'b00, rate}) + $signed({{2{jitter_q[23]}}, jitter_q});
+    rate_jitter_q <= $signed({2'b00, rate_p}) + $signed({{2{jitter_q[23]}}, jitter_q});
   end
 
   // --------------------------------------------------------------------------
