@@ -308,9 +308,10 @@ total                                            17
 
 ``CTRL.enable`` of a lane opens the clock gate at its lane_clk root. The gate
 enable is registered on the ungated branch, so it has a full cycle to the
-gate. Clearing ``enable`` stops a running lane: the DAC register loads the
-idle code, and the gate closes in the next cycle. The gate is held open while
-the lane is in reset and until the DAC register holds the idle code. The
+gate. Clearing ``enable`` stops a running lane: a run word already in the
+DAC register is held for one cycle only, the register then loads the idle
+code, and the gate closes in the next cycle. The gate is held open while the lane
+is in reset or running, and until the DAC register holds the idle code. The
 top's DAC output register is on the ungated port, so it takes the idle code
 and holds it while the gate is closed. A lane that is enabled again is idle,
 and must be armed before it runs.

@@ -123,8 +123,10 @@ module spg_lane #(
 
   assign idle_word = {32{idle_code}};
 
+  // The gate stays open while a run word can still reach the DAC register,
+  // and until that register holds the idle code.
   always_ff @(posedge lane_clk) begin
-    gate_enable <= reset_early || reset || enable || (dac_code != idle_word);
+    gate_enable <= reset_early || reset || enable || run || (dac_code != idle_word);
   end
 
   spg_clock_gate u_clock_gate (
