@@ -87,3 +87,15 @@ set lane [at_mean_arrival lane_clk]
 
 set_output_delay {*}$lane -max 400 [get_ports dac_code*]
 set_output_delay {*}$lane -min -25 [get_ports dac_code*]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# In shift the tester moves scan_en 4 ns after a scan_clk edge, and the
+# falling-edge rank samples SE at the next falling edge, 1 ns later. The top's
+# trunk takes about half of that, so the lane's enable tree is held to 350 ps.
+# Sign-off times these paths in its shift mode against the tester's budget
+# and holds scan_en at 0 in functional mode, so the bound is the flow's only.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::spg_ideal_inputs]} {
+  set_max_delay 350 -ignore_clock_latency -from [get_ports scan_en]
+}

@@ -10,10 +10,9 @@ if {![llength $scan_flops]} {
   error "shift mode: the netlist holds no scan flop"
 }
 
-# Shift is forced on the flops' own enables, not on scan_en and scan_mode.
-# An ASAP7 clock gate whose test enable is held at 1 passes no clock edge in
-# OpenSTA, so the gate's enables are left free.
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+# No case analysis holds scan_en or the SE pins, so scan_en is timed from its
+# port into every SE pin against the tester's budget. An ASAP7 clock gate
+# whose test enable is held at 1 would also pass no clock edge in OpenSTA.
 
 # ----------------------------------------------------------------------------
 # Clock check

@@ -93,3 +93,16 @@ foreach lane {0 1 2 3 4 5 6 7} {
   set_output_delay {*}$word -max 355 [get_ports dac_code$lane*]
   set_output_delay {*}$word -min -40 [get_ports dac_code$lane*]
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# In shift the tester moves scan_en 4 ns after a scan_clk edge, and the
+# falling-edge flops sample SE at the next falling edge, 1 ns later. The
+# top's enable tree and the trunk to the lanes are held to 750 ps, less the
+# setup that each lane's view asks at its scan_en pin for its own tree.
+# Sign-off times these paths in its shift mode against the tester's budget
+# and holds scan_en at 0 in functional mode, so the bound is the flow's only.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::spg_ideal_inputs]} {
+  set_max_delay 750 -ignore_clock_latency -from [get_ports scan_en]
+}

@@ -14,16 +14,6 @@ source constraints/spg_scan.tcl
 # reaches no clock gate, only the lanes' pins and the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Inside a lane scan_en reaches its flops' scan enables, which the lane's
-# own shift SDC holds at 1 as this file holds the top's, and its clock gate
-# and chain output gates, which the lane's own shift sign-off times. The
-# lane's timing view, written from the flow SDC that leaves scan_en free,
-# carries the enable tree's arc to the falling-edge rank (661 ps of setup
-# at SS on R28), which shift never exercises, so where the lanes are read
-# as macros their scan_en pins are held at 1 too
-if {![get_property [get_cells u_lane0] is_hierarchical]} {
-  set_case_analysis 1 [get_pins u_lane*/scan_en]
-}
 source constraints/spg_common.tcl
 
 # The SRAMs have only a typical view, so they take a wider derate

@@ -45,11 +45,11 @@ foreach name $::sram_clock_pins {
 # ----------------------------------------------------------------------------
 # Scan enable to the lanes
 # ----------------------------------------------------------------------------
-# In shift, scan_en reaches the lanes' falling-edge rank half a scan_clk
-# period after the tester's 4 ns, less the lane's own enable tree, which
-# leaves about 250 ps at the slow corner. The enable fanout tree of the
-# top's flops took 1.8 ns, so the lanes get a trunk of their own, built like
-# the core_clk trunk without its taps and pin buffers.
+# In shift, scan_en must reach the lanes' falling-edge rank half a scan_clk
+# period after the tester's 4 ns, less the lane's own enable tree. The lanes
+# get a trunk of their own, built like the core_clk trunk without its taps
+# and pin buffers, so that the top's enable fanout tree, which the repair
+# below holds to the flow SDC's bound, does not also carry them.
 set enable ""
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
