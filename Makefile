@@ -106,8 +106,9 @@ $(BUILD)/spg_lane/views.done: $(BUILD)/spg_lane/place.done $(BUILD)/spg_lane/sta
 	$(call orfs,spg_lane) run $(call view,BC,fast)
 	touch $@
 
-lane-check: $(BUILD)/spg_lane/place.done
-	$(call orfs,spg_lane) run $(CHECK) CHECK_ODB=$(call results,spg_lane)/3_place.odb
+# The placed lane with its chains stitched, which must hold chains
+lane-check: $(BUILD)/spg_lane/scan.done
+	$(call orfs,spg_lane) run $(CHECK) CHECK_STITCHED=1 CHECK_ODB=$(call results,spg_lane)/3_scan.odb
 
 lane-timing: $(BUILD)/spg_lane/place.done
 	$(call orfs,spg_lane) run TIMING_ODB=$(call results,spg_lane)/3_place.odb \

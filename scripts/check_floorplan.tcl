@@ -358,37 +358,113 @@ foreach inst [$block getInsts] {
 verdict scan_swap [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flops, $kept listed synchronizer flops, [llength $plain] others [lrange $plain 0 4]"
 
-# Chains run from a scan_in port, SI to the previous flop's output
-set next {}
-foreach inst $scan_flops {
-  set net [[$inst findITerm SI] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} { dict set next [[$iterm getInst] getName] $inst }
+# Chains run from a scan_in port, or a block's chain output, to SI, and from
+# each flop's output to the next SI, through any buffers and inverters
+proc chain_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return {none {}} }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return [list none [$net getName]] }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]}      { return [list block [$inst getName]] }
+    if {[$master isSequential]} { return [list flop $inst] }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} { lappend inputs $candidate }
+    }
+    if {[llength $inputs] != 1} { return [list gate [$inst getName]] }
+    set net [[lindex $inputs 0] getNet]
   }
+  return [list none [$net getName]]
 }
-set longest 0
-set chains  0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set length 0
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-      incr chains
-      set inst [$iterm getInst]
-      set length 1
-      while {[dict exists $next [$inst getName]] && $length <= 100000} {
-        set inst [dict get $next [$inst getName]]
-        incr length
-      }
+
+# A chain port that reaches a block's pin leads that block's own chain
+proc reaches_block {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return 1 }
+    set inputs 0
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} { incr inputs }
+    }
+    set output [$inst findITerm Y]
+    if {$depth < 64 && $inputs == 1 && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      if {[reaches_block [$output getNet] [expr {$depth + 1}]]} { return 1 }
     }
   }
-  set longest [expr {max($longest, $length)}]
+  return 0
 }
-if {$chains} {
-  verdict scan_chains [expr {$longest <= 350}] "$chains chains, longest $longest flops (limit 350)"
+
+set next     {}
+set heads    {}
+set started  {}
+set unlinked {}
+set loose    {}
+set forks    {}
+foreach inst $scan_flops {
+  lassign [chain_source [$inst findITerm SI]] kind source
+  switch $kind {
+    flop {
+      if {$source eq $inst} {
+        lappend unlinked [$inst getName]
+      } elseif {[dict exists $next [$source getName]]} {
+        lappend forks [$source getName]
+      } else {
+        dict set next [$source getName] $inst
+      }
+    }
+    port    { lappend heads $inst; dict lappend started $source $inst }
+    block   { lappend heads $inst }
+    default { lappend loose "[$inst getName] ($kind $source)" }
+  }
+}
+
+set stitched [expr {[llength $unlinked] < [llength $scan_flops]}]
+set required [expr {[info exists ::env(CHECK_STITCHED)] && $::env(CHECK_STITCHED)}]
+if {!$stitched} {
+  verdict scan_chains [expr {!$required}] \
+    "not stitched, every SI on its own flop's output (limit 350[expr {$required ? ", chains required" : ""}])"
 } else {
-  verdict scan_chains 1 "not stitched yet, no chain to measure (limit 350)"
+  set longest 0
+  set reached 0
+  foreach head $heads {
+    set inst   $head
+    set length 1
+    while {[dict exists $next [$inst getName]] && $length <= [llength $scan_flops]} {
+      set inst [dict get $next [$inst getName]]
+      incr length
+    }
+    incr reached $length
+    set longest [expr {max($longest, $length)}]
+  }
+  set faults {}
+  if {![llength $heads]}         { lappend faults "no chain starts at a scan_in port" }
+  if {[llength $unlinked]}       { lappend faults "[llength $unlinked] flops off every chain, first [lrange $unlinked 0 2]" }
+  if {[llength $loose]}          { lappend faults "[llength $loose] SI pins fed from no flop or port, first [lrange $loose 0 2]" }
+  if {[llength $forks]}          { lappend faults "[llength $forks] flops feed two SI pins, first [lrange $forks 0 2]" }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] || [$bterm getNet] eq "NULL"} continue
+    if {[dict exists $started $name]} {
+      if {[llength [dict get $started $name]] > 1} { lappend faults "$name starts [llength [dict get $started $name]] chains" }
+    } elseif {![reaches_block [$bterm getNet] 0]} {
+      lappend faults "$name starts no chain"
+    }
+  }
+  if {$reached != [llength $scan_flops]} {
+    lappend faults "chains from the ports reach $reached of [llength $scan_flops] scan flops"
+  }
+  verdict scan_chains [expr {![llength $faults] && $longest <= 350}] \
+    "[llength $heads] chains, longest $longest flops (limit 350)[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
 }
 
 # ----------------------------------------------------------------------------
