@@ -55,23 +55,28 @@ reaches the lane, so a shorter pulse can leave its gated registers, such as
 the sticky underflow flag, unreset.
 
 The markers and status bits are listed in the following table. Each is driven
-straight from a core_clk register, and is 0 during a core reset.
+straight from a core_clk register, and is 0 during a core reset. A is the
+core_clk edge that accepts a trigger, and word m of the run reaches the DAC
+pins 16 cycles after edge A + m, so ``mark_out[2]`` and ``mark_out[3]`` lead
+their word by 16 cycles. These two pulse while running, and can pulse once
+more in the first cycle after running falls.
 
 =============  =================================================================
 Bit            Meaning
 =============  =================================================================
 mark_out[0]    one-cycle pulse after the edge that accepts a trigger
 mark_out[1]    running
-mark_out[2]    one-cycle pulse each time the SJ phase wraps, while running
-mark_out[3]    one-cycle pulse each time the SSC profile turns from falling to
-               rising, while running
+mark_out[2]    one-cycle pulse after edge A + m when the SJ phase wraps at
+               word m
+mark_out[3]    one-cycle pulse after edge A + m when the SSC profile turns from
+               falling to rising at word m (its level returns to 0)
 stat_out[0]    armed
 stat_out[1]    ready: armed, and every armed lane reports ready
 stat_out[2]    running
 stat_out[3]    early trigger seen since the last arm
 stat_out[4]    an armed lane has underflowed since the last arm
-stat_out[5]    SSC engine running
-stat_out[6]    SJ engine running (``SJ_FREQ`` not zero)
+stat_out[5]    1 while running (SSC engine stepping)
+stat_out[6]    1 while running with ``SJ_FREQ`` not zero (SJ engine stepping)
 stat_out[7]    pattern-memory access waiting for an idle memory cycle
 =============  =================================================================
 
@@ -94,8 +99,11 @@ Address            Contents
 =================  =======================================================
 
 Any other address, including an offset of a lane block that holds no
-register, ends with PSLVERR. A write to it is ignored and a read returns 0. Writes to registers honour ``apb_pstrb`` byte by byte. Writes to
-read-only registers are ignored and end normally. ``CMD`` reads as 0. ``ARM`` and ``CMD`` act only when ``apb_pstrb[0]`` is set.
+register, ends with PSLVERR. A write to it is ignored and a read returns 0.
+Writes to registers honour ``apb_pstrb`` byte by byte. Bits that the tables
+do not list read as 0, and writes to them are ignored. Writes to read-only
+registers are ignored and end normally. ``CMD`` reads as 0. ``ARM`` and
+``CMD`` act only when ``apb_pstrb[0]`` is set.
 
 2.2 Global registers
 --------------------
@@ -123,6 +131,14 @@ armed state, even while running. A mask of zero returns the sequencer to
 idle. ``CMD.stop`` stops every lane and clears the armed set. A ``CMD`` write with
 both bits set stops, and its trigger is ignored.
 
+While running, ``stat_out[0]`` and ``STATUS[0]`` are 0, and ``ARM`` and
+``LSTATUS.armed`` keep the armed lanes until ``CMD.stop`` or the next ``ARM``
+write, and the lane ready bits clear within 4 core cycles after the trigger
+is accepted. A lane whose ``CTRL.enable`` is cleared while it is armed stays in the
+armed set and is not ready, so every trigger is early until the next ``ARM``
+write or ``CMD.stop``. ``SSC_PEAK``, ``SSC_SLOPE`` and ``SJ_FREQ`` written
+while running take effect at a cycle that is not specified.
+
 2.3 Lane registers
 ------------------
 
@@ -149,13 +165,21 @@ Offset   Name         Access  Reset         Fields
 =======  ===========  ======  ============  =============================================
 
 The reset rate, 0x92AAAB, is 20.625 Gb/s NRZ. 25.6 GBd PAM3 is 0xB60B61.
-A lane register should be written while its lane is not running. A write
-that reaches a running lane takes effect at a word boundary that is not
-specified. A register write reaches the lane before the effect of any later
-APB access.
+A lane register should be written while its lane is not running. A write to
+``RATE``, ``PHASE``, ``TAPS0``, ``TAPS1`` or ``LEVEL``, or to ``CTRL.ssc_en``
+or ``CTRL.sj_en``, that ends while the lane is idle or armed applies from
+word 0. The source settings (``CTRL`` pam3, source, order and cpat, ``SEED``
+and ``USER``) must be written before the ``ARM``. A change to them while the
+lane is armed or running gives symbols that are not specified until the next
+arm. A write that reaches a running lane takes effect at a word boundary that
+is not specified. A register write reaches the lane before the effect of any
+later APB access.
 
 2.4 Memories
 ------------
+
+Memory writes need ``apb_pstrb`` = 0xF. A partial write to either memory ends
+with PSLVERR and leaves the word unchanged.
 
 The jitter table word k holds point 2k in bits 15:0 and point 2k+1 in bits
 31:16. It can be written and read only while the sequencer is idle, because
@@ -165,9 +189,7 @@ access ends with PSLVERR.
 Pattern-memory word w of lane L is at 0x4000 + 0x800 L + 8 w (bits 31:0) and
 + 4 (bits 63:32). A write of the low half is held in the top, one holding
 register a lane, and the write of the high half then writes the whole 64-bit
-word. Each read performs a
-memory read and returns its half. Memory writes need ``apb_pstrb`` = 0xF, and
-otherwise end with PSLVERR and write nothing.
+word. Each read performs a memory read and returns its half.
 
 3. Access outcomes
 ==================
@@ -183,7 +205,10 @@ Lane read and APB access to one pattern memory  The lane read takes the cycle. T
 APB write and lane read of the same word        Every lane read returns a whole word, old or new. The order of
                                                 the two is free. A read that the controller issues after the
                                                 APB access has ended returns the new word.
-APB access during a core reset                  Ends with PSLVERR and has no effect.
+APB access during a core reset                  Ends with PSLVERR and has no effect. An access that the core
+                                                first sees after its reset has ended ends normally, even if it
+                                                began while ``core_rst_n`` was low, because after a short reset
+                                                the APB side can raise its request before it sees the reset.
 APB access pending when a core reset starts     Ends with PSLVERR once the reset ends. Whether the access took
                                                 effect before the reset is free, and it is never replayed.
 APB access in the first cycle after a core      Ends normally if the core has left reset when the APB side
@@ -195,6 +220,7 @@ reset ends
 Trigger while armed and not ready               Not accepted. The early flag is set.
 Trigger in the cycle after ready rises          Accepted, with the latency of the specification.
 Trigger while idle or running                   Ignored.
+Trigger edge during a SEQ_CTRL write            Taken with the old or the new setting. Which one is free.
 Write to ARM while running                      Every lane returns to the idle code and the armed lanes refill.
 Jitter table access while armed or running      Ends with PSLVERR and has no effect.
 Clearing CTRL.enable while running              The lane outputs the idle code, then its clock stops.
@@ -254,6 +280,20 @@ t + 1 and copied to the SRAM pins by a falling-edge register at t + 3/2. The
 SRAM samples it at t + 2, and ``pm_rdata`` and ``pm_rvalid`` (from a
 rising-edge register of the controller) are captured in the lane at t + 3.
 
+``ctl_arm``, ``ctl_start`` and ``cfg_valid`` must come at least 8 core cycles
+after a ``cfg_valid`` that sets ``CTRL.enable``. An arm one cycle after it is
+lost, because the clock gate opens a cycle after the registered enable. After
+``ctl_arm``, ``sts_ready`` still shows the previous arm for a few cycles, so a
+lane counts as ready only once its ``sts_ready`` has been low since
+``ctl_arm``, as the top's sequencer does.
+
+Each lane register acts at its own pipeline stage, so a ``RATE`` write to an
+armed or running lane followed within 7 core cycles by a ``TAPS0`` or
+``TAPS1`` write, or within 10 by a ``LEVEL`` write, acts on a later word than
+the second write. Writes that must act in order are therefore at least 11
+core cycles apart. The top's writes are an APB access apart and are not
+affected.
+
 4.3 Credits
 -----------
 
@@ -263,3 +303,9 @@ source is the memory, grants 8 credits, one a cycle. It grants one more each
 time it takes a word from the buffer. The controller clears its credit count
 and sets its word address to 0 on the arm, and reads one word for each credit,
 wrapping after ``PM_LEN``.
+
+A credit that reaches the controller within two cycles after ``ctl_arm`` was
+granted before the arm and must be ignored. A controller that counts it reads
+word 0 for it, the lane drops that word in its drop window, and the run
+starts at word 1. The top's controller ignores credits for seven cycles after
+the arm.

@@ -56,10 +56,10 @@ implements it, and the RTL must give the same DAC codes bit for bit.
 2.2 Symbols
 -----------
 
-A symbol is a level s in {-1, 0, +1}. In NRZ format only -1 and +1 occur. The
-symbol stream of a run is S[0], S[1], S[2] and so on, produced by the source
-that the lane's ``CTRL`` register selects (section 3). S[0] is the first
-symbol after the lane is armed.
+A symbol is a level s in {-1, 0, +1}. In NRZ format only -1 and +1 occur,
+except in the level-sweep pattern. The symbol stream of a run is S[0], S[1],
+S[2] and so on, produced by the source that the lane's ``CTRL`` register
+selects (section 3). S[0] is the first symbol after the lane is armed.
 
 2.3 Sample positions
 --------------------
@@ -109,8 +109,9 @@ For each sample
     v    = 16 x y(n) + f x (y(n+1) - y(n))
     code = clamp(OFFSET + floor(v / 16), 0, 63)
 
-where OFFSET is ``LEVEL[5:0]``. floor rounds toward minus infinity. Sample i
-of a word is ``dac_code[6i+5:6i]``, so sample 0 is in bits 5:0.
+where OFFSET is ``LEVEL[5:0]``, unsigned. floor rounds toward minus
+infinity. Sample i of a word is ``dac_code[6i+5:6i]``, so sample 0 is in
+bits 5:0.
 
 While a lane is not running, every sample of its DAC word is the idle code
 ``LEVEL[13:8]`` (reset value 32).
@@ -133,9 +134,10 @@ memory pattern at steps up to 0.72 UI (0.72 words a cycle), which covers
 25.6 GBd with its SSC and a small SJ. NRZ memory patterns need half that.
 A word taken from the buffer is replaced eight cycles later, so at 0.75 UI
 six words are in flight and the buffer keeps at least two. An armed memory
-source therefore does not fall behind at any step. A running lane whose source is changed to
-the memory has no prefetched words and no credits, and sets the underflow
-flag.
+source therefore does not fall behind at any step. A running lane whose
+source is changed to the memory has no prefetched words and no credits, and
+sets the underflow flag once its window runs short (while its step stays
+0, as at RATE 0 without SJ, it never does).
 
 2.7 Planned size
 ----------------
@@ -227,11 +229,11 @@ rising, when a trigger is accepted. Each core cycle while running:
 
 Here PEAK is ``SSC_PEAK[17:0]`` and SLOPE is ``SSC_SLOPE[19:0]``. The value
 for word m is d(m) = floor(L(m) / 256), with L(0) = 0. The profile repeats
-every 2 x PEAK x 256 / SLOPE cycles. The reset values, PEAK = 83886 (5,000 ppm)
-and SLOPE = 1203, give 35,702 cycles, or 31.51 kHz. 30 to 33 kHz needs SLOPE
-of 1,146 to 1,259 at that peak. The profile is broadcast as a fraction, and
-each lane scales it by its own rate, so lanes at different rates get the same
-deviation in ppm.
+about every 2 x PEAK x 256 / SLOPE cycles. The reset values, PEAK = 83886
+(5,000 ppm) and SLOPE = 1203, give 35,704 cycles, or 31.51 kHz. 30 to 33 kHz
+needs SLOPE of 1,146 to 1,259 at that peak. The profile is broadcast as a
+fraction, and each lane scales it by its own rate, so lanes at different
+rates get the same deviation in ppm.
 
 4.2 Sinusoidal jitter
 ---------------------
@@ -269,8 +271,10 @@ external edge is seen at core_clk edge E when the input was sampled low at
 edge E-1 and high at edge E. It is accepted at edge E+1 when the sequencer is
 armed and ``stat_out[1]`` (all armed lanes ready) was high just after edge E.
 If the sequencer is armed but not ready, the trigger is not accepted and the
-early-trigger flag (``stat_out[3]``) is set. It stays set until the next arm.
-A trigger in the idle or running state is ignored.
+early-trigger flag (``stat_out[3]``) is set at edge E+1. It stays set until
+the next arm. A trigger in the idle or running state is ignored. A change of
+``SEQ_CTRL`` makes no edge, so selecting an input that is already high, or
+setting ``ext`` while it is high, gives no trigger.
 
 On acceptance the armed lanes start, the SSC and SJ engines restart from zero,
 ``mark_out[0]`` pulses for one cycle and the sequencer runs until ``CMD.stop``
@@ -691,20 +695,28 @@ reset synchronizers, and reaches no clock gate. The functional constraints
 hold ``scan_en`` and ``scan_mode`` at 0, which leaves the DAC gates
 transparent and each lane clock gate under its own enable.
 
-In shift mode ``scan_clk`` is created on every clock port. Sign-off's shift
-mode holds the flops' scan-enable pins at 1 and leaves the clock gates' test
-enables free, so that scan_clk reaches every flop behind the lane clock
-gate. The top's shift constraints, one SDC file for sign-off and the flow's
-shift hold step, also hold ``scan_mode`` at 1 by case analysis. No DAC output
-path is then timed or repaired in shift, and no tree is moved for shift
-output hold. Where the lanes are read as macros, the same file holds the
-lanes' ``scan_en`` pins at 1, as it holds the top's own scan-enable pins.
-Inside a lane scan_en reaches the flops' scan enables, which the lane's
-shift constraints hold at 1, and the clock gate's test enable and the chain
-output gates, which the lane's own shift sign-off times against its port
-budget. The lane's timing view is written from the flow constraints, which
-leave scan_en free, and carries the enable tree's arc to the falling-edge
-rank (661 ps of setup at SS), which shift never exercises. The lane's own shift constraints leave scan_mode free, because
+In shift mode ``scan_clk`` is created on every clock port. No case analysis
+holds ``scan_en`` or the scan-enable pins, so sign-off's shift mode times
+scan_en from its port into every flop's SE pin, the lanes' ``scan_en`` pins,
+the lane clock gates' test enables and the chain output gates, against the
+tester's 4,000 ps. The top's shift constraints, one SDC file for sign-off
+and the flow's shift hold step, also hold ``scan_mode`` at 1 by case
+analysis. No DAC output path is then timed or repaired in shift, and no tree
+is moved for shift output hold.
+
+The tester changes scan_en up to 4,000 ps after the mean scan_clk arrival at
+the registers, and a falling-edge flop samples its SE pin at the next
+falling edge, 5,000 ps after its own clock arrival. Less 27 ps of
+uncertainty and about 60 ps of SE setup at SS, the enable path from the port
+has about 910 ps, plus the flop's clock arrival after the mean. The lane's
+rank is clocked about 100 ps before its lane_clk registers, so the lane's
+enable tree is bounded to 350 ps in the flow. At the top, the lanes take
+scan_en on a trunk of their own, and the flow bounds every path from the
+port to 750 ps, which includes the setup that each lane's timing view asks
+at its ``scan_en`` pin for the lane's own tree. Sign-off's shift mode, not
+these bounds, decides the result.
+
+The lane's own shift constraints leave scan_mode free, because
 in the lane it is a test enable of the lane clock gate, and OpenSTA passes no
 clock edge through an ASAP7 clock gate whose test enable is held. The flat
 shift timing of the top with its lanes therefore holds scan_mode only at the
