@@ -558,9 +558,13 @@ DAC budget counts from their mean arrival (specification, section 8.1,
 design review T1). A marker or status output then keeps 888.9 - 400 - 27 =
 462 ps from its registers' mean arrival to the port, and a DAC output 507 ps.
 
-In shift the flops' scan-enable pins are held at 1 and the lane clock gates'
-test enables are left free, so that scan_clk reaches every flop. R28's
-shift constraints reached all 50,985 scan flops of the flat design. The
+In shift no case analysis holds ``scan_en``, so its 4,000 ps budget is
+timed from the port into every flop's scan-enable pin and every lane's
+``scan_en`` pin. The tightest of these paths end at the falling-edge flops,
+which take SE at the falling edge 1,000 ps after the tester's latest change
+(specification 8). The lane clock gates' test enables are left free, so
+that scan_clk reaches every flop. R28's shift constraints reached all
+50,985 scan flops of the flat design. The
 functional SDC holds the lanes' chain output pins at 0 since commit 99a1d3a,
 and the top's constrained check passes in R28 (section 1.2).
 

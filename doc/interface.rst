@@ -36,7 +36,7 @@ Port                       Dir    Clock       Function
                                               DAC output register of lane N
 ``dac_code0[191:0]`` - 7   out    lane_clkN   DAC words, registered at the top on ``lane_clkN``,
                                               sample i in bits 6i+5:6i
-``scan_en``                in     -           scan shift enable
+``scan_en``                in     scan_clk    scan shift enable
 ``scan_mode``              in     -           scan test mode, DAC pins at the idle code 32
 ``scan_in[185:0]``         in     scan_clk    chain inputs
 ``scan_out[185:0]``        out    scan_clk    chain outputs, 0 while scan_en is low
@@ -47,7 +47,13 @@ core_clk and apb_clk flops, and port 178 + L to the top's DAC output register
 of lane L.
 
 While ``scan_mode`` is 1, the DAC pins carry the idle code 32 on every sample,
-whatever the DAC output registers hold.
+whatever the DAC output registers hold. ``scan_mode`` must be steady
+throughout a test. ``scan_en``, ``scan_in`` and ``scan_out`` are timed
+against ``scan_clk`` at 100 MHz, with 4,000 ps each way from the rising edge
+(integration notes 7.1). ``scan_en`` may change up to 4,000 ps after a rising
+edge, including the last shift edge before a capture and the capture edge,
+and every flop takes the new value at its next active edge, falling-edge
+flops included.
 
 ``core_rst_n`` must be held low for at least three core_clk cycles. A
 disabled lane's clock gate opens only on the lane_clk edge after the reset

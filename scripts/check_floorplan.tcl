@@ -40,6 +40,34 @@ proc verdict {item passed detail} {
 
 proc um {value} { ord::dbu_to_microns $value }
 
+# Chains run from a scan_in port, or a block's chain output, to SI, and from
+# each flop's output to the next SI, through any buffers and inverters
+proc chain_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return {none {}} }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return [list none [$net getName]] }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]}      { return [list block [$inst getName]] }
+    if {[$master isSequential]} { return [list flop $inst] }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} { lappend inputs $candidate }
+    }
+    if {[llength $inputs] != 1} { return [list gate [$inst getName]] }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list none [$net getName]]
+}
+
 set die    [$block getDieArea]
 set core   [$block getCoreArea]
 set width  [um [$die dx]]
@@ -98,6 +126,11 @@ dict for {name pin} $candidates {
   set allowed 0
   foreach pattern $free_patterns {
     if {[string match $pattern $name]} { set allowed 1 }
+  }
+  # A chain's first SI is bounded by the functional SDC, not the flow's
+  if {!$allowed && [string match */SI $name] && ![timed $pin]} {
+    lassign [chain_source [sta::sta_to_db_pin $pin]] kind source
+    set allowed [expr {$kind eq "port" && [string match scan_in* $source]}]
   }
   if {$allowed} {
     incr free
@@ -357,34 +390,6 @@ foreach inst [$block getInsts] {
 }
 verdict scan_swap [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flops, $kept listed synchronizer flops, [llength $plain] others [lrange $plain 0 4]"
-
-# Chains run from a scan_in port, or a block's chain output, to SI, and from
-# each flop's output to the next SI, through any buffers and inverters
-proc chain_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} { return {none {}} }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return [list none [$net getName]] }
-    set inst   [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]}      { return [list block [$inst getName]] }
-    if {[$master isSequential]} { return [list flop $inst] }
-    set inputs {}
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal]} { lappend inputs $candidate }
-    }
-    if {[llength $inputs] != 1} { return [list gate [$inst getName]] }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return [list none [$net getName]]
-}
 
 # A chain port that reaches a block's pin leads that block's own chain
 proc reaches_block {net depth} {
