@@ -56,8 +56,8 @@
       "+test=prbs +apb_phase_ns=4.1",
       "+test=patterns +apb_phase_ns=7.7",
       "+test=collide +apb_phase_ns=0.6",
-      "+test=ssc +apb_phase_ns=5.5",
-      "+test=gating +apb_phase_ns=9.2",
+      "+test=ssc,rate_write +apb_phase_ns=5.5",
+      "+test=gating,enable_clear +apb_phase_ns=9.2",
       "+test=trigger +apb_phase_ns=3.3",
       "+test=regs +apb_phase_ns=1.3",
       "+test=apb_reset +apb_phase_ns=6.4",

@@ -350,6 +350,42 @@ def case_collide(taps_count):
     return cases
 
 
+# RATE of lane 0 is written while it runs with SSC at a steep profile. The
+# _new file holds, for each boundary k from first to last, the words k to
+# k + SWITCH_WORDS - 1 of a run that takes the new rate from word k on.
+SWITCH_WORDS = 16
+
+
+def case_rate_switch(name, before, after, first, last, taps_count):
+    count = last + SWITCH_WORDS + 1
+    lanes = {0: Lane(ctrl=ctrl_word(order=3, ssc=1), rate=before,
+                     taps0=taps(0, 31, 0), level=0x2020)}
+    case  = build(name, lanes, count, taps_count, peak=0x3FFFF,
+                  slope=0xFFFFF)
+    case.figures = [after, first, last, SWITCH_WORDS]
+    boundaries   = range(first, last + 1)
+    switched     = case.run.rate_switch(0, after, boundaries, SWITCH_WORDS)
+    with open(os.path.join(CASE_DIR, name + "_new.dac"), "w") as out:
+        out.write(header(taps_count))
+        for k in boundaries:
+            out.write("// boundary %d\n" % k)
+            for word in switched[k]:
+                out.write("%048x\n" % word)
+    return case
+
+
+# PAM3 at about 0.0026 UI a sample, twelve words a symbol. A 0 followed by
+# another 0 gives words of the idle code, and the other symbols words of other
+# codes. Words 0 to 12 and 36 to 60 differ from the idle word, and words 13
+# to 35 equal it.
+def case_low_rate(taps_count):
+    codes = [1, 1, 0, 2, 1, 1, 1, 0, 1, 1, 1, 2, 1, 1, 1, 0]
+    user  = sum(code << (2 * j) for j, code in enumerate(codes))
+    lanes = {3: Lane(ctrl=ctrl_word(pam3=1, source=SOURCE_COMPLIANCE, cpat=2),
+                     user=user, rate=0x00AA00)}
+    return build("low_rate", lanes, 64, taps_count)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -368,6 +404,11 @@ def main():
              case_ssc(arguments.taps), case_ssc_exact(arguments.taps),
              case_ssc_below(arguments.taps)]
     cases += case_collide(arguments.taps)
+    cases += [case_rate_switch("rate_rise", 0x200000, 0xB00000, 24, 196,
+                               arguments.taps),
+              case_rate_switch("rate_fall", 0xB00000, 0x200000, 80, 196,
+                               arguments.taps),
+              case_low_rate(arguments.taps)]
     for case in cases:
         count = len(next(iter(case.words.values())))
         write_case(case, count, arguments.taps,

@@ -2,6 +2,7 @@
 # spg_model.py : reference model of the lane datapath and sequencing
 # ============================================================================
 
+import copy
 import itertools
 
 # ----------------------------------------------------------------------------
@@ -306,11 +307,18 @@ def pack(codes):
     return word
 
 
-def lane_words(lane, step_list, fir_taps=3):
-    """DAC words of a run, one per entry of step_list."""
-    symbols      = Symbols(symbol_stream(lane))
+def start_position(lane):
+    return 3 * UI + (lane.phase & 0xFFFFFF)
+
+
+def lane_words(lane, step_list, fir_taps=3, symbols=None, accumulator=None):
+    """DAC words of a run, one per entry of step_list, from the first word or
+    from a later one whose accumulator A(m) is given."""
+    if symbols is None:
+        symbols = Symbols(symbol_stream(lane))
+    if accumulator is None:
+        accumulator = start_position(lane)
     coefficients = lane.coefficients(fir_taps)
-    accumulator  = 3 * UI + (lane.phase & 0xFFFFFF)
     words        = []
     for step in step_list:
         codes = [dac_code(lane, symbols, accumulator + i * step, coefficients)
@@ -351,6 +359,26 @@ class Run:
             self.words[index] = lane_words(lane, self.steps[index],
                                            self.fir_taps)
         return self.words
+
+    def rate_switch(self, index, rate, boundaries, count):
+        """Words k to k + count - 1 of a lane whose RATE changes to rate at
+        word boundary k, for each k of boundaries. The accumulator carries on
+        across the boundary, and each word takes both terms of its step from
+        one RATE value."""
+        lane         = self.lanes[index]
+        changed      = copy.copy(lane)
+        changed.rate = rate
+        after        = steps(changed, self.ssc, self.sj)
+        before       = self.steps[index]
+        symbols      = Symbols(symbol_stream(lane))
+        result       = {}
+        for k in boundaries:
+            if k + count > len(after):
+                raise ValueError("boundary %d needs more simulated words" % k)
+            accumulator = start_position(lane) + 32 * sum(before[:k])
+            result[k]   = lane_words(lane, after[k:k + count], self.fir_taps,
+                                     symbols, accumulator)
+        return result
 
     def max_spread(self, index):
         """Largest SSC reduction C(m) of a lane over the simulated words."""

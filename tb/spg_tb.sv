@@ -26,6 +26,8 @@ module spg_tb;
   localparam int EXP_IDLE    = 1;
   localparam int EXP_RUN     = 2;
   localparam int EXP_COLLIDE = 3;
+  localparam int EXP_SWITCH  = 4;
+  localparam int EXP_STOP    = 5;
 
   localparam logic [15:0] ID        = 16'h0000;
   localparam logic [15:0] SEQ_CTRL  = 16'h0004;
@@ -287,6 +289,53 @@ module spg_tb;
     end
   endtask
 
+  // RATE written while running. The words are kept and judged once the whole
+  // window has been seen, because the boundary is found from them.
+  logic [191:0] switch_seen [512];
+  int           switch_count = 0;
+
+  task automatic record_switch(int n, logic [191:0] seen);
+    int m = cyc - exp_start[n];
+
+    if (m < 0)
+      expect_word(n, m, seen, idle_word(exp_idle[n]));
+    else if (m < exp_count[n]) begin
+      switch_seen[m] = seen;
+      switch_count++;
+      words_checked[n]++;
+    end
+  endtask
+
+  // CTRL.enable cleared while running. Every run word keeps its own cycle,
+  // and once the idle code has stood in for a run word nothing else may
+  // appear. A run word equal to the idle word is taken as either.
+  int stop_last  = -1;
+  bit stop_ended = 1'b0;
+
+  task automatic check_stop(int n, logic [191:0] seen);
+    int           m        = cyc - exp_start[n];
+    logic [191:0] idle     = idle_word(exp_idle[n]);
+    bit           in_run   = m >= 0 && m < exp_count[n];
+    bit           on_cycle = in_run && seen === dac_ref[exp_base[n] + m];
+
+    if (seen === idle) begin
+      if (!on_cycle && m >= 0)
+        stop_ended = 1'b1;
+      return;
+    end
+    if (stop_ended)
+      fail($sformatf("lane %0d shows %h at edge A + %0d, after the idle code", n, seen,
+                     cyc - mark0_cycle));
+    else if (on_cycle) begin
+      stop_last = m;
+      words_checked[n]++;
+    end else if (m >= 1 && m <= exp_count[n] && seen === dac_ref[exp_base[n] + m - 1])
+      fail($sformatf("lane %0d shows word %0d again at edge A + %0d, after CTRL.enable was cleared",
+                     n, m - 1, cyc - mark0_cycle));
+    else
+      expect_word(n, m, seen, in_run ? dac_ref[exp_base[n] + m] : idle);
+  endtask
+
   task automatic check_lane(int n, logic [191:0] seen);
     int m;
 
@@ -305,6 +354,10 @@ module spg_tb;
       end
       EXP_COLLIDE:
         check_collide(n, seen);
+      EXP_SWITCH:
+        record_switch(n, seen);
+      EXP_STOP:
+        check_stop(n, seen);
       default: ;
     endcase
   endtask
@@ -392,7 +445,7 @@ module spg_tb;
     for (int n = 0; n < LANES; n++) begin
       first_change[n] = NEVER;
       latency_idle[n] = idle_word(exp_idle[n]);
-      if (exp_mode[n] inside {EXP_RUN, EXP_COLLIDE})
+      if (exp_mode[n] inside {EXP_RUN, EXP_COLLIDE, EXP_SWITCH})
         latency_mask |= 1 << n;
     end
   endtask
@@ -502,7 +555,8 @@ module spg_tb;
       mark0_count++;
       mark0_cycle = cyc;
       for (int n = 0; n < LANES; n++)
-        if (exp_mode[n] inside {EXP_RUN, EXP_COLLIDE} && exp_start[n] == NEVER)
+        if (exp_mode[n] inside {EXP_RUN, EXP_COLLIDE, EXP_SWITCH, EXP_STOP}
+            && exp_start[n] == NEVER)
           exp_start[n] = cyc + LATENCY_ACCEPT;
     end
     if (mark_out[2] === 1'b1)
@@ -540,6 +594,7 @@ module spg_tb;
   // APB tasks
   // --------------------------------------------------------------------------
   int apb_count = 0;
+  int apb_start = 0;
   int apb_end   = 0;
 
   task automatic apb_access(input bit write, input logic [15:0] address,
@@ -561,6 +616,8 @@ module spg_tb;
     paddr   = address;
     pwdata  = data;
     pstrb   = write ? strobe : 4'h0;
+
+    apb_start = cyc;
     @(posedge apb_clk);
     #1;
     penable = 1'b1;
@@ -1281,6 +1338,233 @@ module spg_tb;
     stop();
   endtask
 
+  // Boundary k fits when words 0 to k - 1 are those of the old rate and the
+  // next ones those of the new rate taken from word k on. The candidates are
+  // the words from the start of the write to SWITCH_REACH cycles after its end.
+  localparam int SWITCH_REACH = 24;
+
+  task automatic judge_switch(int n, int new_base, int low, int high);
+    int           first      = cfg[extra_figure(1)];
+    int           last       = cfg[extra_figure(2)];
+    int           length     = cfg[extra_figure(3)];
+    int           old_end    = 0;
+    int           fits       = 0;
+    int           found      = -1;
+    int           closest    = -1;
+    int           reach_best = -1;
+    int           reach;
+    int           word;
+    int           sample;
+    logic [191:0] expected;
+
+    if (switch_count != exp_count[n]) begin
+      fail($sformatf("lane %0d: %0d words recorded, expected %0d", n, switch_count, exp_count[n]));
+      return;
+    end
+    if (low < first || high > last) begin
+      fail($sformatf("lane %0d: write spans words %0d to %0d, the case covers %0d to %0d", n,
+                     low, high, first, last));
+      return;
+    end
+
+    while (old_end < exp_count[n] && switch_seen[old_end] === dac_ref[exp_base[n] + old_end])
+      old_end++;
+
+    for (int k = low; k <= high; k++) begin
+      reach = old_end;
+      if (old_end >= k) begin
+        reach = k;
+        while (reach < k + length
+               && switch_seen[reach] === dac_ref[new_base + (k - first) * length + reach - k])
+          reach++;
+        if (reach == k + length) begin
+          fits++;
+          found = k;
+        end
+      end
+      if (reach > reach_best) begin
+        reach_best = reach;
+        closest    = k;
+      end
+    end
+
+    if (fits == 1) begin
+      $display("lane %0d takes the new RATE from word %0d, write at words %0d to %0d", n, found,
+               low, high - SWITCH_REACH);
+      return;
+    end
+    if (fits > 1) begin
+      fail($sformatf("lane %0d: %0d boundaries from word %0d to %0d fit", n, fits, low, high));
+      return;
+    end
+
+    word     = reach_best;
+    expected = word < closest ? dac_ref[exp_base[n] + word]
+                              : dac_ref[new_base + (closest - first) * length + word - closest];
+    sample   = 0;
+    while (sample < 31 && switch_seen[word][6*sample +: 6] === expected[6*sample +: 6])
+      sample++;
+    fail({$sformatf("lane %0d: no boundary from word %0d to %0d fits; closest from word %0d, ",
+                    n, low, high, closest),
+          $sformatf("word %0d sample %0d is %0d where %0d is expected", word, sample,
+                    switch_seen[word][6*sample +: 6], expected[6*sample +: 6])});
+  endtask
+
+  task automatic rate_switch_run(string name, int delay);
+    int new_base;
+    int low;
+    int high;
+    int edge_sampled;
+
+    load_case(name, 0);
+    new_base = case_words;
+    $readmemh({"tests/cases/", name, "_new.dac"}, dac_ref, new_base);
+    go_idle();
+    program_case();
+    arm(case_mask);
+    exp_mode[0]  = EXP_SWITCH;
+    switch_count = 0;
+    wait_ready();
+    trigger_external(edge_sampled);
+
+    wait_until_cycle(mark0_cycle + delay);
+    write_reg(lane_reg(0, RATE), cfg[extra_figure(0)]);
+    low  = apb_start - exp_start[0];
+    high = apb_end - exp_start[0] + SWITCH_REACH;
+
+    wait_window();
+    check_words_seen(case_mask, case_words);
+    judge_switch(0, new_base, low, high);
+  endtask
+
+  // Every task called here is expanded at each call site, so the runs share
+  // one call site to keep the bench quick to build.
+  task automatic test_rate_write();
+    string names  [3] = '{"rate_rise", "rate_fall", "rate_rise"};
+    int    delays [3] = '{100, 100, 44};
+
+    set_trigger_source(0);
+    foreach (names[k])
+      rate_switch_run(names[k], delays[k]);
+    stop();
+  endtask
+
+  // Each sweep puts the write's arrival on eight consecutive cycles, from
+  // word 5 to before word 0 and from word 40 back to word 33 of low_rate.
+  localparam realtime APB_PERIOD   = 10.0;
+  localparam int      STOP_STEPS   = 8;
+  localparam int      OFFSET_FIRST = -13;
+  localparam int      OFFSET_MID   = -48;
+  localparam int      GAP_MID      = 4;
+
+  realtime core_rise   = 0.0;
+  realtime core_period = 1.0;
+
+  always @(posedge core_clk) begin
+    core_period = $realtime - core_rise;
+    core_rise   = $realtime;
+  end
+
+  // Number of the first core_clk edge after time t, which is ahead
+  function automatic int core_edge_after(realtime t);
+    return cyc + int'($ceil((t - core_rise) / core_period));
+  endfunction
+
+  // The CTRL write that clears enable is started gap apb_clk edges after a
+  // reference edge, so that its access phase begins two edges later. The
+  // trigger is sampled offset + step core edges after the first core edge
+  // that follows that access edge, one edge later in each run, so the write
+  // reaches the lane one cycle earlier in the run each time, whatever the
+  // phase of the two clocks.
+  task automatic enable_clear_sweep(int lane, int gap, int offset, int steps,
+                                    ref int last_words [$]);
+    logic [31:0] ctrl = shadow[lane_reg(lane, CTRL) >> 2] | 32'h1;
+    int          access_edge;
+    int          edge_sampled;
+    int          marks;
+    int          write_start;
+    bit          written;
+
+    for (int step = 0; step < steps; step++) begin
+      if (!lane_enabled(lane))
+        write_reg(lane_reg(lane, CTRL), ctrl);
+      arm(1 << lane);
+      wait_ready();
+      exp_mode[lane] = EXP_STOP;
+      stop_last      = -1;
+      stop_ended     = 1'b0;
+      clear_counts();
+      marks = mark0_count;
+
+      @(posedge apb_clk);
+      access_edge  = core_edge_after($realtime + (gap + 2) * APB_PERIOD);
+      edge_sampled = access_edge + offset + step;
+      written      = 1'b0;
+      fork
+        begin
+          repeat (gap) @(posedge apb_clk);
+          write_reg(lane_reg(lane, CTRL), ctrl & ~32'h1);
+          write_start = apb_start;
+          written     = 1'b1;
+        end
+      join_none
+      if (edge_sampled <= cyc + 1)
+        fail($sformatf("trigger edge %0d already passed", edge_sampled));
+      wait_until_cycle(edge_sampled - 1);
+      #0.1;
+      trig[source] = 1'b1;
+      wait_cycles(4);
+      #0.1;
+      trig = '0;
+      wait (written);
+      running = 1'b1;
+      if (mark0_count != marks + 1 || mark0_cycle != edge_sampled + 1)
+        fail($sformatf("trigger sampled at edge %0d not accepted", edge_sampled));
+
+      wait_cycles(SETTLE);
+      expect_idle(lane);
+      check_reg(lane_reg(lane, LSTATUS), 32'h0, 32'h2);
+      $display("lane %0d, CTRL write from edge A + %0d: %s", lane, write_start - mark0_cycle,
+               stop_last < 0 ? "no run word" : $sformatf("words to %0d", stop_last));
+      last_words.push_back(stop_last);
+    end
+  endtask
+
+  // The first sweep must show a stop just before word 0 and one just after
+  // it, and the second a stop just after a word equal to the idle word.
+  task automatic test_enable_clear();
+    int gaps    [2] = '{0, GAP_MID};
+    int offsets [2] = '{OFFSET_FIRST, OFFSET_MID};
+    int last_words [$];
+    bit before_first;
+    bit after_first;
+    bit after_idle;
+
+    set_trigger_source(1);
+    load_case("low_rate", 0);
+    go_idle();
+    program_case();
+
+    foreach (gaps[sweep]) begin
+      last_words.delete();
+      enable_clear_sweep(3, gaps[sweep], offsets[sweep], STOP_STEPS, last_words);
+      before_first = 1'b0;
+      after_first  = 1'b0;
+      after_idle   = 1'b0;
+      foreach (last_words[k]) begin
+        before_first |= last_words[k] == -1;
+        after_first  |= last_words[k] == 0;
+        if (last_words[k] >= 1)
+          after_idle |= dac_ref[exp_base[3] + last_words[k] - 1] === idle_word(exp_idle[3]);
+      end
+      if (sweep == 0 && !(before_first && after_first))
+        fail("no stop just before and just after word 0 reached the DAC pins");
+      if (sweep == 1 && !after_idle)
+        fail("no stop in mid-run just after a word equal to the idle word");
+    end
+    stop();
+  endtask
+
   task automatic test_trigger();
     int delay;
     int marks;
@@ -1852,24 +2136,55 @@ module spg_tb;
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
+  // +test holds one test name or several separated by commas. Each test is
+  // called from one place only, because every call expands the whole task,
+  // so listed tests run in the order below.
+  localparam string TESTS [13] = '{"workload", "prbs", "patterns", "collide", "ssc",
+                                   "rate_write", "gating", "enable_clear", "trigger", "regs",
+                                   "apb_reset", "core_reset", "underflow"};
+
+  function automatic bit listed(string name);
+    int first = 0;
+
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == ",") begin
+        if (test.substr(first, k - 1) == name)
+          return 1'b1;
+        first = k + 1;
+      end
+    return 1'b0;
+  endfunction
+
+  task automatic check_test_names();
+    int items = 1;
+    int named = 0;
+
+    for (int k = 0; k < test.len(); k++)
+      items += test[k] == ",";
+    foreach (TESTS[t])
+      named += listed(TESTS[t]);
+    if (named != items)
+      fail({"unknown test in ", test});
+  endtask
+
   initial begin
     #0.01;
     $display("test %s, core period %0.6f ns, apb phase %0.2f ns", test, period_ns, apb_phase_ns);
+    check_test_names();
     power_up();
-    case (test)
-      "workload":   test_workload();
-      "prbs":       test_prbs();
-      "patterns":   test_patterns();
-      "collide":    test_collide();
-      "ssc":        test_ssc();
-      "gating":     test_gating();
-      "trigger":    test_trigger();
-      "regs":       test_regs();
-      "apb_reset":  test_apb_reset();
-      "core_reset": test_core_reset();
-      "underflow":  test_underflow();
-      default:      fail({"unknown test ", test});
-    endcase
+    if (listed("workload"))     test_workload();
+    if (listed("prbs"))         test_prbs();
+    if (listed("patterns"))     test_patterns();
+    if (listed("collide"))      test_collide();
+    if (listed("ssc"))          test_ssc();
+    if (listed("rate_write"))   test_rate_write();
+    if (listed("gating"))       test_gating();
+    if (listed("enable_clear")) test_enable_clear();
+    if (listed("trigger"))      test_trigger();
+    if (listed("regs"))         test_regs();
+    if (listed("apb_reset"))    test_apb_reset();
+    if (listed("core_reset"))   test_core_reset();
+    if (listed("underflow"))    test_underflow();
     wait_cycles(20);
     finish();
   end
