@@ -52,13 +52,14 @@ specification alone. D6 and D7 come from R27's sign-off and flat timing.
      - high
      - Enable from a lane_clk register on the ungated branch (specification
        5.3).
-     - gating-check slack in the sign-off run; bench run ``gating``
+     - gating-check slack in the sign-off run; bench runs ``gating`` and
+       ``enable_clear``
    * - R4
      - A core reset cleared the lane enable, so the gate closed before the
        synchronous reset reached the lane flops.
      - high
-     - Gate held open during the lane reset and until the DAC register holds
-       the idle code.
+     - Gate held open during the lane reset, while the lane runs, and until
+       the DAC register holds the idle code.
      - bench runs ``core_reset`` (idle code after a core reset in
        mid-traffic); ``scripts/reset_xcheck.sh``
    * - R5
