@@ -59,6 +59,8 @@ R36    spg_top   tree       probe, R32         -         -           -       -  
 R37    spg_top   global     probe, R32         -123.6    -10,334.0   -       0         -      -
 R38    spg_top   detailed   5bfe0c4, R32       -36.0     -2,374.8    -       0         813    -
 R39    spg_top   GDS        3cc4207, R32       -75.1     -5,794      -25.3   0         0      5,086
+R40    spg_lane  GDS        71b2374, clean     +26.5     0           +6.3    0         0      5,889
+R40    spg_top   GDS        71b2374, clean     -110.5    -24,083     -19.1   0         0      5,091
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 R24 and R25 are tree steps of the revised clock plan on R23's placement,
@@ -93,6 +95,13 @@ stopped, R38's after nine passes. R39 was routed and finished to GDS; its
 timing is sign-off's slack check with ``--only`` (function setup at SS
 with the sum of its misses, and the worst hold), its area the routed top's
 cell area, and its global route had -124.1 ps and a TNS of -1,551.9 ps.
+R40 is one make signoff in a fresh clean clone at 71b2374, whose lane
+stages were built at f769f69 with the same inputs (``r40_release.rst``).
+The lane's figures are its sign-off run's (setup at the worst corner and
+mode, hold at the worst). The top's are its sign-off run's timing reports,
+read before the run had ended (function setup at SS with the sum of its
+misses, and the worst hold of both modes), and its area the routed top's
+cell area.
 R23 is one make signoff call in a fresh clean clone at 0e84a8d, which rebuilt
 both levels to GDS and ran every sign-off step in 202 minutes. Its top is
 R22's layout again, with the same figures. Hold is not judged before the clock tree. R14 to R16 stopped in or after
@@ -132,7 +141,7 @@ The records of the runs that decided something are ``r01_lane_taps.rst``
 ``r20_top_routed.rst``, ``r21_top_reset_eco.rst``,
 ``r22_top_trunk.rst``, ``r23_power.rst`` (the power figures of R22 and
 R23), ``r26_clock_plan.rst`` (R24 to R27), ``r28_release.rst`` and
-``r29_route_eco.rst`` (R29 to R32) and ``r33_column_keep.rst`` (R33 to
-R39). R07's figures are from
+``r29_route_eco.rst`` (R29 to R32), ``r33_column_keep.rst`` (R33 to
+R39) and ``r40_release.rst``. R07's figures are from
 before legalization, with fence scripts that were not kept. The
 area of a top run is its own standard-cell area.

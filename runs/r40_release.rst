@@ -1,0 +1,179 @@
+.. ============================================================================
+.. r40_release.rst : both levels laid out again after two lane RTL changes
+.. ============================================================================
+
+=====================================================
+R40: both levels laid out again after two RTL changes
+=====================================================
+
+1. Changes
+==========
+
+R40 is one ``make signoff`` in a fresh clean clone. Its inputs differ from
+R39 (``r33_column_keep.rst``) in the lane's RTL, in how scan_en is timed,
+and in the floorplan check. The lane's stages were started at f769f69 with
+``make lane-final lane-views-routed``, and ``make signoff`` was called in
+the same clone once they had finished, at the commit named in section 2.
+The commits between them change no input of the lane's stages, so the
+content stamps kept them.
+
+Two lane bugs were found by cases at the top and at the lane's ports.
+
+- A RATE write to a running lane with ``CTRL.ssc_en`` gave words of neither
+  rate. Stage 1 of the step pipeline formed the SSC product from ``rate``
+  and from ``rate_x3``, registered a cycle earlier, and stage 2 added the
+  ``rate`` of the following cycle to J(m). The rate is now registered beside
+  ``rate_x3`` and carried with the product (4bb4493).
+- Clearing ``CTRL.enable`` could show a run word for two cycles. The gate
+  enable was registered from the DAC register's present value only, so the
+  gate skipped the edge after a run word was loaded when the register had
+  held the idle word. The gate enable now also holds while the lane runs
+  (a237940).
+
+No mode timed ``scan_en`` into a scan-enable pin. Both shift SDCs held the
+flops' SE pins at 1, and the top's held the lanes' ``scan_en`` pins at 1.
+The case analysis is gone, so sign-off's shift mode times scan_en with its
+4,000 ps budget into every SE pin, and the flow SDCs bound scan_en's fanout
+to 350 ps in the lane and 750 ps at the top (bf68244). The floorplan
+check's chain item now follows chains through buffers and runs in CI on the
+stitched lane (f769f69, 71b2374).
+
+2. Run
+======
+
+=============================  ==========  ==============================================
+Step                           Time (min)  Result
+=============================  ==========  ==============================================
+lane, synthesis to views       105         routed to 0 violations after 5 passes
+lane sign-off                  109         SIGNOFF PASS, 26 checks
+top, synthesis to tree step    55          setup +20.5 ps, hold +12.0 ps at the estimate
+top global route               14          no overflow, 544,053 um
+top detailed route             58.6        0 violations after 25 passes, 12 threads
+top sign-off, own scripts      -           not ended when the session closed
+=============================  ==========  ==============================================
+
+``make signoff`` was called at 71b2374. The bench change of 838484d was
+pulled into the clone after the lane's sign-off run had ended and before
+the top's began, so the lane's run used the earlier bench and the top's
+the new one. CI at 838484d (``.ci/run`` in a clean clone, 19 minutes) ran
+the lane's and the top's bench, coverage and mutants on the new bench
+(section 5).
+
+3. Lane
+=======
+
+The lane is signed off. The figures below are from its sign-off run and the
+own scripts on its routed database.
+
+==================================  ==========================  ==========================
+Item                                R28                         R40
+==================================  ==========================  ==========================
+synthesized cells                   39,402                      39,905
+setup at worst, both modes          +15.7 ps                    +26.5 ps (func, SS)
+hold at worst, both modes           +4.7 ps                     +6.3 ps (shift, FF)
+shift setup at SS                   not timed into SE           +545.8 ps (scan_en into the
+                                                                rank's SE)
+crossing, early end at SS           +63.6 ps                    +50.3 ps
+lane_clk insertion, skew at SS      248.1 ps, 62.4 ps           256.9 ps, 63.0 ps
+rank offset at SS (-105 +/- 60)     -97.8 ps                    -102.0 ps
+hold cells, SLVT                    1.02%, 10.47%               0.92%, 11.36%
+die, utilization routed             11,031 um2, 54.3%           11,176 um2, 53.9%
+IR drop                             0.24% VDD, 0.30% VSS        0.394% (worst rail)
+chains, longest                     20, 278 flops               20, 281 flops, all shifted
+==================================  ==========================  ==========================
+
+In shift the worst path is now scan_en from its port into the falling-edge
+rank (``u_if.rank_cfg_addr[0]`` SE), 276.0 ps after the tester's change at
+SS, with the 350 ps bound of the flow met by its repair after the tree
+(5,310 SE endpoints at -97.6 ps before it, met after 375 resized and 32 new
+cells). The four-state reset simulation of the lane's netlist passes.
+
+4. Top
+======
+
+The top was routed to 0 violations after 25 passes of detailed
+route (58.6 minutes at 12 threads). Its sign-off run had not
+ended when the session closed; the figures below are read from the
+reports that it had written by then (``build/signoff/spg_top/timing``) and
+from the own scripts that had finished.
+
+=====================================  ==================================  ==================================
+Item                                   R39                                 R40
+=====================================  ==================================  ==================================
+function setup at SS                   -75.1 ps, 308 endpoints             -110.5 ps, 847 of 17,538 endpoints
+function setup at TT, FF               met                                 +102.6, +173.5 ps
+function hold at SS, TT, FF            met, -8.1, -25.3 ps                 +31.0, +16.4, +6.5 ps
+shift setup at SS, TT, FF              met, SE pins not timed              +188.4, +333.8, +412.5 ps
+shift hold at SS, TT, FF               -9.6, -17.0, -25.3 ps (flat)        +0.4, -8.5, -19.1 ps
+hold cells, SLVT                       1.76%, 12.39%                       1.64%, 12.32%
+utilization routed                     62.0%                               60.7%
+=====================================  ==================================  ==================================
+
+The worst function paths end at ``u_regs.lane_reg``, the spine's 2,112
+mirrors of the lane registers for APB reads (794 of the 847 endpoints). 617
+of them start at one spine register whose output fans out to the mirrors'
+update logic, and the worst at lane 7's collect registers in column 6/7,
+whose 285 um route to the spine is repeated by BUFx3 cells (slew 158 ps
+before an INVx1 of 158 ps). R39's worst path, the spine's read multiplexer
+into ``u_regs.bus_rdata``, is no longer among the worst.
+
+In shift, scan_en now meets setup into every SE pin at every corner. The
+worst setup path ends at the SE pin of a falling-edge flop in a pattern
+controller (``g_memory[0].u_pattern_ctrl.ram_wd[6]``), +188.4 ps at SS.
+Before the repair after the tree, the flow's 750 ps bound was missed by
+109.2 ps at placement on 831 endpoints and met after it. Shift hold misses
+at TT and FF: at FF on 12 endpoints, the reset port into the first stage
+of the core reset synchronizer (-19.1 ps), scan_en into six SE pins of
+``u_regs`` and ``u_sequencer`` (up to -15.9 ps) and four chain inputs into
+their first SI pins. The flow's shift hold step had met them at the
+placement estimate (+10.1 ps).
+
+Flat timing at SS (``scripts/flat_timing.tcl``, SPEF on the top and each
+lane) gives the same function setup (-110.5 ps, TNS -24,124.0 ps) and hold
+(+31.0 ps). Its crossing table misses 4 of 64 items, all core_clk into
+lane_clk setup at the 40 ps end, from ``u_if.rank_arm`` into ``u_if.arm``:
+
+=======  ==============  ===========
+Lane     in setup (ps)   R39 (ps)
+=======  ==============  ===========
+2        -6.4            met
+3        -3.5            -7.7
+6        -17.8           met
+7        -12.6           met
+=======  ==============  ===========
+
+The lane alone keeps +50.3 ps at the early end of its pins' window at SS,
+against +63.6 ps in R28, so the lane's own margin, not only the trunk,
+moved. At TT the flat function setup is met (+93.3 ps, lane 6's crossing).
+
+The top's own clock script (``scripts/clock_tree.tcl``, lanes as macros)
+gives core_clk insertion 531.7 ps and 89.0 ps of skew over the top's
+registers at SS (80), 73.1 and 74.4 ps at TT and FF. Its marker_arrival
+item fails at every corner, because it still holds the marker registers to
+an absolute arrival of 300 ps while the revised clock plan centres the
+top's register tree on the lanes' core_clk sinks.
+
+5. Bench and CI
+===============
+
+The two new bench tests fail on the RTL of 4af796c and pass on the RTL of
+a237940 (838484d). CI at 838484d passed in 19 minutes: bench 24 of 24
+items at the top and 16 of 16 at the lane, coverage at the top 98.84% of
+lines and 97.18% of branches, mutants 29 of 30 and 18 of 20 at both levels.
+The chain item of the floorplan check passed on the stitched lane (20
+chains, longest 281 flops), and its failing runs are in the message of
+71b2374.
+
+6. Not run or not read
+======================
+
+- The top's sign-off run had not ended when the session closed, so no
+  verdict, and no slack, electrical, ir or drc item and no bench, coverage
+  or mutants of the whole run, are recorded for the top; its timing figures
+  above are read from the reports that the run had written. Its placement,
+  grid, size, structure, design, crossings, parasitics, equiv, corners,
+  routing, lvs, clocks, constrained, sdc and power items had passed.
+- Flat timing at FF, flat shift timing, the flat clock script, the top's
+  scan shift simulation and the top netlist's four-state reset simulation
+  had not ended or not started.
+- The hand-off views were not built again from R40.

@@ -12,7 +12,7 @@ pre-emphasis FIR and 1/16-UI interpolation. The lane partition `spg_lane` is
 hardened once and placed eight times under `spg_top`, which holds the APB4
 port, the modulation engines, the trigger sequencer and nine SRAMs.
 
-![Routed top of run R39, with the eight lanes and nine SRAMs](runs/pictures/spg_top_route_r39.png)
+![Routed top of run R40, with the eight lanes and nine SRAMs](runs/pictures/spg_top_route_r40.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes with the hand-off views and the
@@ -23,86 +23,44 @@ deliverable tables in `doc/integration.rst`, the review findings in
 ## Status
 
 Version 1.0 is cut from run R28, one `make signoff` in a clean clone at
-70fa44a (`runs/r28_release.rst`). **`spg_lane` is signed off** (SIGNOFF
-PASS, 26 checks). **`spg_top` is not signed off**: its open items are
-listed in `signoff/pending` with their figures and causes, and the design
-as a whole is therefore not signed off.
+70fa44a (`runs/r28_release.rst`). The newest whole run is R40
+(`runs/r40_release.rst`), one `make signoff` in a clean clone after two
+lane RTL changes (section RTL freeze), with `scan_en` timed in shift into
+every scan-enable pin and with the top's column-keeping placement of R39.
+**`spg_lane` is signed off** on R40 (SIGNOFF PASS, 26 checks).
+**`spg_top` is not signed off**: its sign-off run had not ended when the session closed, and the reports that it had written miss function setup at SS and shift hold at TT and FF. Its open items are listed in
+`signoff/pending` with their figures and causes, and the design as a whole
+is therefore not signed off.
 
-- `spg_lane`, R28: SIGNOFF PASS. Global route's repair now aims 10 ps past
-  zero, which closed R27's last setup path (0.4 ps at SS). The lane's own
-  scripts pass at SS, TT and FF. Its crossing keeps 63.6 ps at the early
-  end of the SS window at its pins, lane_clk insertion is 248.1 ps with
-  62.4 ps of skew, the rank sits 97.8 ps before the lane registers against
-  a window centre of 105 ps, hold cells are 1.02% of cell area and SLVT
-  10.47%. Its netlist passes the four-state reset simulation, and all 20
-  chains shift.
-- `spg_top`, R28: routed to GDS, with 0 detailed-route violations after
-  44.7 minutes. Its sign-off run now passes clocks and constrained, which
-  failed in R27. It stays open on slack (setup -641.8 ps at SS into
-  `g_memory[6].u_pattern_ctrl.issue_addr[4]`, hold -86.1 ps at FF), on
-  electrical (632 slew pins at SS) and on IR drop (VSS 1.67% at a trunk
-  repeater in the top row), all from long wires and cells in the crowded
-  north rows. The IR drop is closed since (R32, below); slack and
-  electrical wait for a route ECO whose detailed route converges.
-- The core_clk trunk of R28 reached the lanes 322.0 to 338.8 ps after the
-  port on the tree step's own global route, and 275.3 to 492.3 ps after the
-  final route, because the final route took the trunk nets on other paths.
+- `spg_lane`, R40: SIGNOFF PASS. Setup +26.5 ps (function, SS) and hold
+  +6.3 ps (shift, FF) at worst. In shift, `scan_en` reaches the
+  falling-edge rank with +545.8 ps of setup at SS. The crossing keeps
+  +50.3 ps at the early end of the SS window at its pins, lane_clk
+  insertion is 256.9 ps with 63.0 ps of skew, and the rank sits 102.0 ps
+  before the lane registers against a window centre of 105 ps. Hold cells
+  are 0.92% of cell area and SLVT 11.36%. Its netlist passes the four-state
+  reset simulation, and all 20 chains shift.
+- `spg_top`, R40: routed with no violation after 25 passes and finished
+  to GDS. Function setup misses at SS (-110.5 ps over 847 of 17,538
+  endpoints) on the spine's mirrors of the lane registers, and meets at TT
+  and FF. Function hold is met at every corner. In shift, `scan_en` meets
+  setup into every SE pin at every corner (+188.4 ps at SS), and hold misses
+  by up to 19.1 ps at FF on 12 endpoints, six of them SE pins. The flat
+  crossing misses 4 of 64 items at SS, all at the 40 ps end of the window.
+  Hold cells are 1.64% of cell area, SLVT 12.32%, and the routed rows are
+  60.7% used.
 
-Since version 1.0 the flow has changed in four places, each judged on R28's
-placement in runs R29 to R32 (`runs/r29_route_eco.rst`). R32 is the top
-rebuilt from its tree step at 28e172d and routed at 3b25d80, with R28's
-placement and lane; its figures below come from sign-off's slack, ir,
-clocks, routing and electrical checks and the own scripts, not from a whole
-sign-off run.
-
-- The final global route keeps the trunk nets' guides from the tree step,
-  and detailed route follows them. R32's trunk reaches the lanes 302.0 to
-  340.6 ps after the port at SS (spread 38.6 ps, R28 217.0 ps). The flat
-  crossing misses 5 of 64 items at SS (-6.2 to -19.5 ps at the 40 ps end)
-  and none at TT or FF. T - d is still up to 22 ps over the lane's bound at
-  SS, and core_clk insertion is 629.9 ps (595) with 198.8 ps of skew over
-  the hierarchy (100).
-- Trunk buffers in the north band stand where both rails reach the straps.
-  R32's IR drop is 0.75% VDD and 0.80% VSS, within 1%, and its clocks and
-  routing checks pass.
-- The top's shift SDC holds the lanes' `scan_en` pins at 1 where the lanes
-  are macros, which removes R28's shift setup miss (-290.1 ps), an arc of
-  the lane view that shift never exercises.
-- The route ECO stage repairs in function and shift mode on extracted
-  parasitics. On R29 (R28's layout) it took setup from -641.8 ps to
-  +20.0 ps and the slew pins from 639 to 8 on the estimate, but its detailed
-  route stood at 139 violations after 24 passes in the north rows of column
-  block 3, so it stays out of the GDS chain. Setup (R32 flat: -521.7 ps at
-  SS) and slew (660 pins) stay open for that reason.
-
-Since R32 the top's placement keeps each column's cells in its column
-(`flow/spg_top/column_keep.tcl`, runs R33 to R39 in
-`runs/r33_column_keep.rst`, on R32's synthesis, floorplan and lane views).
-R32's worst setup path was an increment inside one pattern-memory
-controller whose cells global placement had spread over 170 um of the north
-band rows, where its nets were routed at two to five times their length.
-With the cells put back after global placement and spread to bins of at
-most 65% fill, R39 (flow of 3cc4207) routed with no violation after seven
-passes and was finished to GDS. Its figures below come from sign-off's
-slack, clocks, routing, ir and electrical checks and the own scripts, not
-from a whole sign-off run:
-
-- Setup at SS -75.1 ps over 308 endpoints (R32: -521.7 ps over 1,119),
-  met at TT and FF; the worst path is the spine's read multiplexer
-  (`u_regs.wait_lane` into `u_regs.bus_rdata`). Hold -25.3 ps at FF on two
-  endpoints in the sequencer.
-- 152 / 30 / 53 slew pins at SS / TT / FF (R32: 660 / 298 / 262), no
-  capacitance pin; the port-buffer item fails on 26 `scan_out` ports, as
-  it has since R28.
-- Flat at SS, core_clk insertion 581.1 ps (595), skew 162.9 ps over the
-  hierarchy and 126.5 ps over the top's registers (100 and 80), T - d
-  within the lane's bound in 7 of 8 lanes. IR drop 0.69% VDD, 0.60% VSS;
-  clocks and routing pass.
+The flow changes since version 1.0, each judged on R28's or R32's layout,
+are recorded in `runs/r29_route_eco.rst` (R29 to R32) and
+`runs/r33_column_keep.rst` (R33 to R39). The route ECO stage (`make
+top-eco`, `flow/spg_top/eco.tcl` and `eco_route.tcl`) is kept outside the
+GDS chain and CI; it last ran at 75ec638 on R28's layout (R29), where its
+detailed route did not converge.
 
 - The hand-off views of both levels are built by `make handoff` from R28's
   databases (22 files), and `make handoff-check` passes on them: the top's
   Liberty agrees with the routed top's own timing within 0.7 ps at SS, TT
-  and FF.
+  and FF. They were not built again from R40.
 
 The earlier runs are listed in `runs/index.rst`.
 
@@ -123,51 +81,57 @@ bench checks the DAC pins in a `scan_mode` window during a running case,
 and bench, coverage and mutants passed on it at both levels (CI run of
 d65c993).
 
-The top's floorplan from `flow/spg_top/size.tcl` has a die of 759.888 x
-155.520 um (4.89:1) on the synthesis of b73bc93. With the larger column
-blocks of 44a893f and the band rows of ad93025, 53.0% of 8,086 um2 of rows
-are used at the floorplan (CI at 4d44d7a), and the lane's die is that of
-R09. A later RTL change needs a reason from a report, a review or a failing
-test.
+Two lane bugs changed the RTL after that, each with a bench test that fails
+on the RTL before the change and passes after it (838484d). Commit 4bb4493
+makes every term of a word's step come from one RATE value, because a RATE
+write to a running lane with `CTRL.ssc_en` gave words of neither rate
+(`rate_write`). Commit a237940 keeps the lane clock gate open while the lane
+runs, because clearing `CTRL.enable` could show a run word for two cycles
+(`enable_clear`). Both levels were synthesized and laid out again in R40.
+
+The top's floorplan from `flow/spg_top/size.tcl` follows the lane view and
+the top's own cell area. On the synthesis of 838484d its die is 766.368 x
+156.600 um (4.89:1), and 52.1% of 8,391 um2 of rows are used at the
+floorplan (CI at 838484d, with the placed lane's views). The lane's die,
+sized from its scan netlist at 52%, is 76.950 x 145.233 um. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The figures below come from the runs named beside them. R28 is the release
-run, one make signoff at 70fa44a in a clean clone (`runs/r28_release.rst`).
-R39 is the top placed, built and routed again with the flow of 3cc4207 on
-R32's synthesis and lane views (`runs/r33_column_keep.rst`), measured like
-R32.
-R32 is the top rebuilt from its tree step on R28's placement with the flow
-of 3b25d80 (`runs/r29_route_eco.rst`), measured by sign-off's slack, ir,
-clocks, routing and electrical checks and the own scripts only. Earlier runs are
-named where neither measured an item.
+The figures below come from the runs named beside them. R40 is one make
+signoff in a clean clone (`runs/r40_release.rst`); its top figures come
+from the sign-off run's reports and the own scripts, as section 5 of that
+record says. R28 is the release run of version 1.0
+(`runs/r28_release.rst`). Earlier runs are named where R40 did not measure
+an item.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Samples per core cycle, all lanes | 256 | 256 | R28, sign-off bench at both levels |
-| Trigger-to-DAC latency | at most 17, equal in all lanes | 17 in every lane (16 from acceptance) | R28, sign-off bench |
-| Bench mutants (all, control) | 26 of 30, 14 of 20 | lane 29, 18; top 29, 18 (survivors 15, 94, 95) | R28, sign-off mutants |
-| RTL coverage (lines, branches) | 90%, 90% | lane 99.1%, 98.3%; top 98.8%, 97.2% | R28, sign-off coverage |
-| Lane cells | about 40,000 synthesized | 39,402 synthesized, 41,040 routed, FIR_TAPS 3 | R28, sign-off size and `scripts/vt_share.tcl` |
-| Top cells | about 28,000 | 28,100 synthesized, 33,523 routed (R32: 33,473), without macros | R28, sign-off size and `scripts/vt_share.tcl`; R32 |
-| Setup and hold, lane, SS/TT/FF, both modes | no violation | setup +15.7 ps, hold +4.7 ps at worst | R28, sign-off slack |
-| Setup at SS, top, after the tree | no violation | -100.4 ps (TNS -232.7 ps) at the end of the tree step, after its second round's hold repair and legalization (R27: -15.7 ps), estimate; at global route with the column cells kept, -36.0 ps (R38) and -124.1 ps, TNS -1,551.9 ps (R39), against -711.3 ps on R32 | R28, flow log; R38, R39, global-route parasitics (`runs/r33_column_keep.rst`) |
-| Setup, top, routed | no violation | R39 -75.1 ps at SS into `u_regs.bus_rdata[21]` (308 of 15,869 endpoints, 5.8 ns summed), met at TT and FF; R32 -521.7 / -186.5 / -26.8 ps (1,119 endpoints at SS); R28 -641.8 / -234.3 / -90.9 ps | R39, R32, sign-off slack (`--only`); R28, sign-off slack |
-| Hold, top, SS/TT/FF | no violation | R39 met / -8.1 / -25.3 ps into `u_sequencer.lane_stop[1]` (SI, 2 endpoints at FF; 6 in shift); R32 +3.4 / -15.0 / -29.0 ps; R28 -4.3 / -54.4 / -86.1 ps | R39, R32, sign-off slack (`--only`); R28, sign-off slack |
+| Samples per core cycle, all lanes | 256 | 256 | R40, lane sign-off bench; CI at 838484d, bench at both levels |
+| Trigger-to-DAC latency | at most 17, equal in all lanes | 17 in every lane (16 from acceptance) | R40, lane sign-off bench |
+| Bench mutants (all, control) | 26 of 30, 14 of 20 | lane 29, 18 (survivors 0, 98, 105); top 29, 18 (survivors 15, 94, 95) | R40, lane sign-off mutants; CI at 838484d, top mutants |
+| RTL coverage (lines, branches) | 90%, 90% | lane 99.1%, 98.3%; top 98.8%, 97.2% | R40, lane sign-off coverage; CI at 838484d, top coverage |
+| Lane cells | about 40,000 synthesized | 39,905 synthesized, 40,840 routed, FIR_TAPS 3 | R40, sign-off size and `scripts/vt_share.tcl` |
+| Top cells | about 28,000 | 28,117 synthesized, 33,649 routed, without macros | R40, the flow's synthesis report and `scripts/vt_share.tcl` |
+| Setup and hold, lane, SS/TT/FF, both modes | no violation | setup +26.5 ps (function, SS), hold +6.3 ps (shift, FF) at worst | R40, lane sign-off slack |
+| Setup at SS, top, after the tree | no violation | +20.5 ps, hold +12.0 ps at the end of the tree step, estimate | R40, flow log |
+| Setup, top, routed | no violation | -110.5 ps at SS into `u_regs.lane_reg[7][32]` (847 of 17,538 endpoints, 24.1 ns summed), met at TT (+102.6 ps) and FF (+173.5 ps); R39 -75.1 ps, R28 -641.8 ps at SS | R40, sign-off timing of the top |
+| Hold, top, SS/TT/FF | no violation | function +31.0 / +16.4 / +6.5 ps; shift +0.4 / -8.5 / -19.1 ps (12 endpoints at FF: `core_rst_n`, `scan_en` into 6 SE pins up to -15.9 ps, `scan_in` into 4 SI pins); R39 function -25.3 ps at FF | R40, sign-off timing of the top |
+| `scan_en` in shift | 4,000 ps budget, into every SE pin | setup met: lane +545.8 ps at SS into the falling-edge rank; top +188.4 / +333.8 / +412.5 ps at SS / TT / FF into a falling-edge controller flop; hold as in the row above | R40, sign-off timing of both levels |
 | DAC output budget at the top | 355 ps, 40 ps hold | met at all 1,536 outputs: setup +230.9 ps at SS, hold +11.2 ps at FF; no DAC output path in shift | R28, sign-off timing tables |
-| Electrical limits, top | Liberty and SDC limits | R39 152 / 30 / 53 slew pins at SS / TT / FF (worst 0.416 ns), no capacitance pin, 26 `scan_out` ports without a port buffer; R32 660 / 298 / 262 slew pins, 13 capacitance pins | R39, R32, sign-off electrical |
-| Lane utilization | 52% at floorplan | 52.1% at floorplan, 54.3% routed | CI, R28 `scripts/utilization.tcl` |
-| Top utilization | 53% at floorplan | 53.3% of rows at floorplan (CI at 5bfe0c4); 62.0% routed (R39; R32 61.7%) | CI, R39, R32, `scripts/utilization.tcl` |
-| Outline and die area | 5:1; lane at most 11,250 um2, top at most 120,500 um2 | 4.88:1 (759.456 x 155.790 um); lane 11,031 um2, top 118,316 um2 | R28, sign-off goals |
-| SLVT share | at most 25% | lane 10.47%, top 12.39% (R39; R32 13.12%), routed | R28, R39, R32, `scripts/vt_share.tcl` |
-| Hold buffers and delay cells | under 8% of cell area | lane 1.02% (function 0.99%, shift 0.03%); top R39 1.76% (function 0.77%, shift 0.99%), R32 1.39% | R28, R39, R32, `scripts/hold_share.tcl` |
-| Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+63.6 ps at the early end at SS, R28); flat on the routed top: R39 1 of 64 items missed at SS (lane 3, -7.7 ps at the 40 ps end), none at TT or FF; R32 5 / 0 / 0 missed at SS / TT / FF (R28: 10, 3 and 1 missed, tables in `doc/integration.rst`) | R28, `scripts/crossing_slack.tcl`; R39, R32, `scripts/flat_timing.tcl` |
-| Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 248.1 ps, skew 62.4 ps at SS from the lane pin; flat 267.8 to 269.1 ps from the top's ports | R28, `scripts/clock_tree.tcl`, `scripts/flat_clock.tcl` |
-| Rank offset (rank after lane registers, lane pins) | centre of the corner's window +/- 60 ps | -97.8 SS (centre -105), -75.7 TT (-58), -64.5 FF (-24) | R28, `scripts/clock_tree.tcl` |
-| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy | R39 flat at SS: insertion 581.1 ps, skew 162.9 ps, the top's registers 126.5 ps, trunk 289.2 to 327.5 ps, T - d in bound in 7 of 8 lanes; R32 629.9 ps, 198.8 ps, 181.0 ps (R28: 760.1 ps, 355.0 ps) | R39, R32, `scripts/flat_clock.tcl` |
-| Static IR drop | 1% lane, 1% top | lane 0.24% VDD, 0.30% VSS at 16.86 mW (R28); top 0.75% VDD, 0.80% VSS with each lane at 16.86 mW (R28: 1.67% VSS at a trunk repeater in the north band) | R28, R32, sign-off ir |
-| Four-state reset simulation | no control output unknown after reset | RTL, lane netlist and top netlist pass (0 faults) | R28, `scripts/reset_xcheck.sh` |
-| Scan chains | at most 350 flops | lane 20 chains, longest 278, all shifted; top 186 chains, all shifted | R28, `scripts/scan_shift.sh` |
+| Electrical limits, top | Liberty and SDC limits | 193 / 57 / 69 pins over the 320 ps slew limit at SS / TT / FF in both modes (worst 0.528 ns at `_44522_/A`), no capacitance pin; R39 152 / 30 / 53 slew pins and 26 `scan_out` ports without a port buffer | R40, sign-off's slew and capacitance reports; R39, sign-off electrical |
+| Lane utilization | 52% at floorplan | 52.1% at floorplan, 53.9% routed | CI at 838484d; R40, `scripts/utilization.tcl` |
+| Top utilization | 53% at floorplan | 52.1% of 8,391 um2 of rows at floorplan; 60.7% routed | CI at 838484d; R40, `scripts/utilization.tcl` |
+| Outline and die area | 5:1; lane at most 11,250 um2, top at most 120,500 um2 | 4.89:1 (766.368 x 156.600 um); lane 11,176 um2, top 120,013 um2 | R40, floorplan and lane sign-off size |
+| SLVT share | at most 25% | lane 11.36%, top 12.32%, routed | R40, `scripts/vt_share.tcl` |
+| Hold buffers and delay cells | under 8% of cell area | lane 0.92%, top 1.64% | R40, `scripts/hold_share.tcl` |
+| Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+50.3 ps at the early end at SS); flat on the routed top: 4 of 64 items missed at SS (lanes 2, 3, 6 and 7, -3.5 to -17.8 ps at the 40 ps end), TT and FF not read (R39: 1 of 64 at SS, none at TT or FF) | R40, `scripts/crossing_slack.tcl`; R40, `scripts/flat_timing.tcl` |
+| Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 256.9 ps, skew 63.0 ps at SS from the lane pin | R40, `scripts/clock_tree.tcl` |
+| Rank offset (rank after lane registers, lane pins) | centre of the corner's window +/- 60 ps | -102.0 SS (centre -105), -78.7 TT (-58), -66.7 FF (-24) | R40, `scripts/clock_tree.tcl` |
+| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy, 80 ps within the top | top alone at SS: core_clk insertion 531.7 ps, skew 89.0 ps over the top's registers (73.1 and 74.4 ps at TT and FF); flat R39 at SS: insertion 581.1 ps, skew 162.9 ps over the hierarchy | R40, `scripts/clock_tree.tcl`; R39, `scripts/flat_clock.tcl` |
+| Static IR drop | 1% lane, 1% top | lane 0.39% at 16.69 mW; top R32 0.75% VDD, 0.80% VSS, R39 0.69% VDD, 0.60% VSS | R40, sign-off ir |
+| Four-state reset simulation | no control output unknown after reset | RTL and lane netlist pass (0 faults); top netlist R28 (0 faults) | R40, `scripts/reset_xcheck.sh` |
+| Scan chains | at most 350 flops | lane 20 chains, longest 281, all shifted; top R28 186 chains, all shifted | R40, `scripts/scan_shift.sh` |
 
 ## Tools
 
