@@ -122,9 +122,9 @@ specification alone. D6 and D7 come from R27's sign-off and flat timing.
        clock gate's test enable at 1, so scan_clk stopped at the lane gate and
        most lane flops had no shift check.
      - high
-     - The shift SDC applies the case value to the flops' scan-enable pins
-       and leaves the gate's test enable free, and a check fails when a scan
-       flop has no scan_clk.
+     - The shift SDCs hold no case value on ``scan_en`` or the scan-enable
+       pins, so the gate's test enable stays free and scan_en is timed into
+       every SE pin, and a check fails when a scan flop has no scan_clk.
      - ``constraints/spg_scan.tcl``, read by both shift SDCs: it fails when
        a scan flop gets no scan_clk edge (5,669 flops failed with the gate's
        test enable held at 1)

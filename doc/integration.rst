@@ -591,11 +591,13 @@ Ports                                       Mode   Check  SS        TT        FF
 
 Every output budget is met except shift hold at FF on ``scan_out[185]``,
 which is 11.4 ps short from the DAC output register ``dac_word[1519]``
-(pending row ``spg_top:slack``). The shift input ``scan_en`` misses setup by
-290.1 ps at SS into ``u_lane0/scan_en``, on the lane view's arc to its
-falling-edge rank, which shift never exercises. The shift SDC now holds the
-lanes' ``scan_en`` pins at 1 (specification 8), and R32 has no shift setup
-miss.
+(pending row ``spg_top:slack``). In R28 the shift input ``scan_en`` missed
+setup by 290.1 ps at SS into ``u_lane0/scan_en``, on the lane view's arc to
+its falling-edge rank, behind the lane's enable tree. In R40, with the flow
+bounding the enable trees and ``scan_en`` timed into every scan-enable pin,
+shift setup is met at SS, TT and FF (+188.4, +333.8 and +412.5 ps), and
+shift hold misses by up to 15.9 ps at FF on six SE pins at the top
+(``runs/r40_release.rst``).
 
 Flat timing of R28 (``scripts/flat_timing.tcl``, ``build/final/flat``)
 counts each port budget from the top's own registers, and each DAC budget
