@@ -144,7 +144,13 @@ Lane     in setup (ps)   R39 (ps)
 
 The lane alone keeps +50.3 ps at the early end of its pins' window at SS,
 against +63.6 ps in R28, so the lane's own margin, not only the trunk,
-moved. At TT the flat function setup is met (+93.3 ps, lane 6's crossing).
+moved. At TT the flat function setup is met (+93.3 ps, lane 6's crossing)
+and no crossing item misses. Flat shift timing meets setup at SS and TT
+(+188.4 and +333.8 ps, the same SE pin) and misses hold by 5.1 and 14.4 ps,
+worst into ``u_core_reset_sync.rst_n``.
+
+The top's IR drop is 0.59% on VDD and 0.88% on VSS (sign-off ir, passed;
+R39 0.69% and 0.60%).
 
 The top's own clock script (``scripts/clock_tree.tcl``, lanes as macros)
 gives core_clk insertion 531.7 ps and 89.0 ps of skew over the top's
@@ -168,12 +174,13 @@ chains, longest 281 flops), and its failing runs are in the message of
 ======================
 
 - The top's sign-off run had not ended when the session closed, so no
-  verdict, and no slack, electrical, ir or drc item and no bench, coverage
-  or mutants of the whole run, are recorded for the top; its timing figures
+  verdict, and no slack, electrical, drc, gatesim or mutants item of the
+  whole run, are recorded for the top; its timing figures
   above are read from the reports that the run had written. Its placement,
   grid, size, structure, design, crossings, parasitics, equiv, corners,
-  routing, lvs, clocks, constrained, sdc and power items had passed.
-- Flat timing at FF, flat shift timing, the flat clock script, the top's
-  scan shift simulation and the top netlist's four-state reset simulation
-  had not ended or not started.
+  routing, lvs, clocks, constrained, sdc, power, ir, bench, coverage and
+  macros items had passed.
+- Flat timing at FF, the flat clock script, the top's scan shift
+  simulation and the top netlist's four-state reset simulation had not
+  ended or not started.
 - The hand-off views were not built again from R40.
