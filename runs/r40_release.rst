@@ -149,6 +149,13 @@ and no crossing item misses. Flat shift timing meets setup at SS and TT
 (+188.4 and +333.8 ps, the same SE pin) and misses hold by 5.1 and 14.4 ps,
 worst into ``u_core_reset_sync.rst_n``.
 
+The flat clock script at SS gives core_clk insertion 531.7 ps (R39
+581.1 ps) and 118.7 ps of skew over the hierarchy (R39 162.9 ps). The trunk
+reaches the lanes' core_clk pins 283.4 to 326.6 ps after the port, and T - d
+is within the lane's bound in six lanes, over it in lanes 6 and 7 (281.0 and
+276.2 ps against 275 ps). lane_clk reaches the lanes' registers 276.0 to
+277.6 ps after the ports.
+
 The top's IR drop is 0.59% on VDD and 0.88% on VSS (sign-off ir, passed;
 R39 0.69% and 0.60%).
 
@@ -180,7 +187,7 @@ chains, longest 281 flops), and its failing runs are in the message of
   grid, size, structure, design, crossings, parasitics, equiv, corners,
   routing, lvs, clocks, constrained, sdc, power, ir, bench, coverage and
   macros items had passed.
-- Flat timing at FF, the flat clock script, the top's scan shift
+- Flat timing at FF, the flat clock script at TT and FF, the top's scan shift
   simulation and the top netlist's four-state reset simulation had not
   ended or not started.
 - The hand-off views were not built again from R40.
