@@ -154,7 +154,12 @@ The flat clock script at SS gives core_clk insertion 531.7 ps (R39
 reaches the lanes' core_clk pins 283.4 to 326.6 ps after the port, and T - d
 is within the lane's bound in six lanes, over it in lanes 6 and 7 (281.0 and
 276.2 ps against 275 ps). lane_clk reaches the lanes' registers 276.0 to
-277.6 ps after the ports.
+277.6 ps after the ports. At TT, T - d is over the lane's bound of 100 to
+215 ps in six lanes (up to 236.5 ps in lane 6; R39 four lanes), with
+425.9 ps of insertion and 101.7 ps of skew over the hierarchy.
+
+The top's scan shift script traced all 51,361 scan flops of the flat design
+on its 186 chains; its shift simulation had not ended.
 
 The top's IR drop is 0.59% on VDD and 0.88% on VSS (sign-off ir, passed;
 R39 0.69% and 0.60%).
@@ -187,7 +192,7 @@ chains, longest 281 flops), and its failing runs are in the message of
   grid, size, structure, design, crossings, parasitics, equiv, corners,
   routing, lvs, clocks, constrained, sdc, power, ir, bench, coverage and
   macros items had passed.
-- Flat timing at FF, the flat clock script at TT and FF, the top's scan shift
+- Flat timing at FF, the flat clock script at FF, the top's scan shift
   simulation and the top netlist's four-state reset simulation had not
   ended or not started.
 - The hand-off views were not built again from R40.

@@ -128,10 +128,10 @@ an item.
 | Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+50.3 ps at the early end at SS); flat on the routed top: 4 of 64 items missed at SS (lanes 2, 3, 6 and 7, -3.5 to -17.8 ps at the 40 ps end), none at TT, FF not read (R39: 1 of 64 at SS, none at TT or FF) | R40, `scripts/crossing_slack.tcl`; R40, `scripts/flat_timing.tcl` |
 | Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 256.9 ps, skew 63.0 ps at SS from the lane pin; flat 276.0 to 277.6 ps from the top's ports | R40, `scripts/clock_tree.tcl`, `scripts/flat_clock.tcl` |
 | Rank offset (rank after lane registers, lane pins) | centre of the corner's window +/- 60 ps | -102.0 SS (centre -105), -78.7 TT (-58), -66.7 FF (-24) | R40, `scripts/clock_tree.tcl` |
-| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy, 80 ps within the top | top alone at SS: core_clk insertion 531.7 ps, skew 89.0 ps over the top's registers (73.1 and 74.4 ps at TT and FF); flat at SS: insertion 531.7 ps, skew 118.7 ps over the hierarchy, trunk 283.4 to 326.6 ps, T - d in bound in 6 of 8 lanes (lanes 6 and 7 at 281.0 and 276.2 ps against 275); R39 581.1 ps, 162.9 ps, 126.5 ps over the top's registers | R40, `scripts/clock_tree.tcl`; R40, `scripts/flat_clock.tcl` |
+| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy, 80 ps within the top | top alone at SS: core_clk insertion 531.7 ps, skew 89.0 ps over the top's registers (73.1 and 74.4 ps at TT and FF); flat at SS: insertion 531.7 ps, skew 118.7 ps over the hierarchy, trunk 283.4 to 326.6 ps, T - d in bound in 6 of 8 lanes (lanes 6 and 7 at 281.0 and 276.2 ps against 275); at TT skew 101.7 ps and T - d over the bound in 6 lanes; R39 at SS 581.1 ps, 162.9 ps, 126.5 ps over the top's registers | R40, `scripts/clock_tree.tcl`; R40, `scripts/flat_clock.tcl` |
 | Static IR drop | 1% lane, 1% top | lane 0.39% at 16.69 mW; top 0.59% VDD, 0.88% VSS (R39: 0.69%, 0.60%) | R40, sign-off ir |
 | Four-state reset simulation | no control output unknown after reset | RTL and lane netlist pass (0 faults); top netlist R28 (0 faults) | R40, `scripts/reset_xcheck.sh` |
-| Scan chains | at most 350 flops | lane 20 chains, longest 281, all shifted; top R28 186 chains, all shifted | R40, `scripts/scan_shift.sh` |
+| Scan chains | at most 350 flops | lane 20 chains, longest 281, all shifted; top: all 51,361 scan flops traced on 186 chains (R40, shift simulation not ended), R28 186 chains shifted | R40, `scripts/scan_shift.sh` |
 
 ## Tools
 
