@@ -49,7 +49,8 @@ lane sign-off                  109         SIGNOFF PASS, 26 checks
 top, synthesis to tree step    55          setup +20.5 ps, hold +12.0 ps at the estimate
 top global route               14          no overflow, 544,053 um
 top detailed route             58.6        0 violations after 25 passes, 12 threads
-top sign-off, own scripts      -           not ended when the session closed
+top sign-off                   131         SIGNOFF OPEN, 26 checks passed, slack and
+                                           electrical open (run again, see below)
 =============================  ==========  ==============================================
 
 ``make signoff`` was called at 71b2374. The bench change of 838484d was
@@ -58,6 +59,12 @@ the top's began, so the lane's run used the earlier bench and the top's
 the new one. CI at 838484d (``.ci/run`` in a clean clone, 19 minutes) ran
 the lane's and the top's bench, coverage and mutants on the new bench
 (section 5).
+
+The top's sign-off run and the own scripts after it had not ended when the
+session that started them closed. The top's sign-off was run again on the
+same build in the same clone at eba53f4, whose changes since 838484d are
+records only, together with flat timing and the flat clock script at FF,
+the top's scan shift simulation and the top netlist's reset simulation.
 
 3. Lane
 =======
@@ -91,11 +98,12 @@ cells). The four-state reset simulation of the lane's netlist passes.
 4. Top
 ======
 
-The top was routed to 0 violations after 25 passes of detailed
-route (58.6 minutes at 12 threads). Its sign-off run had not
-ended when the session closed; the figures below are read from the
-reports that it had written by then (``build/signoff/spg_top/timing``) and
-from the own scripts that had finished.
+The top was routed to 0 violations after 25 passes of detailed route
+(58.6 minutes at 12 threads). Its sign-off run gives SIGNOFF OPEN: 26
+checks pass, and slack and electrical are open with the misses below, all
+listed in ``signoff/pending``. Among the checks that pass are drc (247
+windows, 81,890 markers in the 16 rules that stock blocks break too), lvs,
+mutants (three survivors, listed in section 5), gatesim, ir and clocks.
 
 =====================================  ==================================  ==================================
 Item                                   R39                                 R40
@@ -158,8 +166,20 @@ is within the lane's bound in six lanes, over it in lanes 6 and 7 (281.0 and
 215 ps in six lanes (up to 236.5 ps in lane 6; R39 four lanes), with
 425.9 ps of insertion and 101.7 ps of skew over the hierarchy.
 
-The top's scan shift script traced all 51,361 scan flops of the flat design
-on its 186 chains; its shift simulation had not ended.
+At FF the flat crossing table misses no item and core_clk has 374.8 ps of
+insertion and 98.5 ps of skew over the hierarchy (100). T - d is over the
+lane's FF bound of 70 to 177 ps in seven lanes (181.0 to 212.6 ps; lane 4
+168.2 ps). Flat shift hold at FF is -24.1 ps, again into
+``u_core_reset_sync.rst_n``.
+
+The top's scan shift simulation shifted all 186 chains of the flat netlist
+(51,361 scan flops) without an error, and the four-state reset simulation
+of the top's netlist has no unknown control output after any reset.
+
+The electrical check finds 193, 57 and 69 pins over the 320 ps slew limit
+at SS, TT and FF (worst 0.528 ns at ``_44522_/A``), no capacitance pin, and
+26 ``scan_out`` ports (160 to 177 and eight more) that meet their chain's
+output gate with no buffer between.
 
 The top's IR drop is 0.59% on VDD and 0.88% on VSS (sign-off ir, passed;
 R39 0.69% and 0.60%).
@@ -169,7 +189,10 @@ gives core_clk insertion 531.7 ps and 89.0 ps of skew over the top's
 registers at SS (80), 73.1 and 74.4 ps at TT and FF. Its marker_arrival
 item fails at every corner, because it still holds the marker registers to
 an absolute arrival of 300 ps while the revised clock plan centres the
-top's register tree on the lanes' core_clk sinks.
+top's register tree on the lanes' core_clk sinks. The item was removed
+after this run, since the marker and status outputs are held to their
+400 ps budget by sign-off's port budgets, and the flat script's rank offset
+was restated from the lanes' pins (``r41_route_eco.rst``).
 
 5. Bench and CI
 ===============
@@ -178,6 +201,11 @@ The two new bench tests fail on the RTL of 4af796c and pass on the RTL of
 a237940 (838484d). CI at 838484d passed in 19 minutes: bench 24 of 24
 items at the top and 16 of 16 at the lane, coverage at the top 98.84% of
 lines and 97.18% of branches, mutants 29 of 30 and 18 of 20 at both levels.
+The top's sign-off run leaves three surviving mutants: the test enable of
+lane 7's clock gate stuck at 0, ``apb_issued_read`` of pattern controller 7
+stuck at 1, and ``!cmd_stop`` stuck at 1 in the sequencer's trigger
+acceptance as it reaches ``u_jitter.restart``.
+
 The chain item of the floorplan check passed on the stitched lane (20
 chains, longest 281 flops), and its failing runs are in the message of
 71b2374.
@@ -185,14 +213,6 @@ chains, longest 281 flops), and its failing runs are in the message of
 6. Not run or not read
 ======================
 
-- The top's sign-off run had not ended when the session closed, so no
-  verdict, and no slack, electrical, drc, gatesim or mutants item of the
-  whole run, are recorded for the top; its timing figures
-  above are read from the reports that the run had written. Its placement,
-  grid, size, structure, design, crossings, parasitics, equiv, corners,
-  routing, lvs, clocks, constrained, sdc, power, ir, bench, coverage and
-  macros items had passed.
-- Flat timing at FF, the flat clock script at FF, the top's scan shift
-  simulation and the top netlist's four-state reset simulation had not
-  ended or not started.
+- The top's sign-off run of ``make signoff`` was cut off by the end of its
+  session, and its verdict comes from the second run on the same build.
 - The hand-off views were not built again from R40.

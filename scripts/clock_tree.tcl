@@ -12,7 +12,6 @@ cd $root
 # Limits, ps
 # ----------------------------------------------------------------------------
 set insertion_limit   {lane_clk 350 core_clk 595}
-set marker_limit      300
 set skew_limit        80
 set rank_window       60
 set unbuffered_fanout 64
@@ -132,33 +131,6 @@ dict for {clock limit} $insertion_limit {
 dict for {clock range} $summary {
   lassign $range low high
   verdict skew_$clock [expr {$high - $low <= $skew_limit}] [format "%.1f ps (limit %d)" [expr {$high - $low}] $skew_limit]
-}
-
-# ----------------------------------------------------------------------------
-# Marker and status registers
-# ----------------------------------------------------------------------------
-# Their output budget leaves them a clock arrival of at most 300 ps
-set ports [get_ports -quiet {mark_out* stat_out*}]
-if {[llength $ports]} {
-  set late {}
-  set worst 0.0
-  set count 0
-  set starts {}
-  foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [get_property $path startpoint]]
-    dict set starts [get_full_name $cell] $cell
-  }
-  dict for {name cell} $starts {
-    set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-    if {![llength $pin]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
-    incr count
-    set worst [expr {max($worst, $arrival)}]
-    if {$arrival > $marker_limit} { lappend late $name }
-  }
-  verdict marker_arrival [expr {$count && ![llength $late]}] \
-    [format "%d registers, latest %.1f ps (limit %d) %s" $count $worst $marker_limit [lrange $late 0 2]]
 }
 
 # ----------------------------------------------------------------------------

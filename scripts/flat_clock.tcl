@@ -11,7 +11,6 @@
 set insertion_limit   {lane_clk 350 core_clk 595}
 set skew_limit        80
 set core_skew_limit   100
-set rank_offset       100
 set rank_window       60
 set unbuffered_fanout 64
 
@@ -169,11 +168,15 @@ proc pin_delay {pin} {
   if {![llength $arrivals]} { give_up "$pin drives no cell" }
   tcl::mathfunc::max {*}$arrivals
 }
+set trunks [dict create]
+set ports  [dict create]
 if {$stage eq "routed"} {
   lassign [dict get $offset_bounds $corner] low high
   foreach lane $lanes {
     set trunk [pin_delay $lane/core_clk]
     set port  [pin_delay $lane/lane_clk]
+    dict set trunks $lane $trunk
+    dict set ports  $lane $port
     set offset [expr {$trunk - $port}]
     verdict trunk_$lane [expr {$offset >= $low && $offset <= $high}] \
       [format "T - d %.1f ps (%d to %d), T %.1f ps, d %.1f ps" $offset $low $high $trunk $port]
@@ -186,7 +189,12 @@ if {$stage eq "routed"} {
 # ----------------------------------------------------------------------------
 # Rank offset
 # ----------------------------------------------------------------------------
-# The falling-edge core_clk flops of a lane are its interface rank
+# The falling-edge core_clk flops of a lane are its interface rank. Both
+# arrivals count from the lane's own pins, where the rank is centred in the
+# lane_clk window that the T - d bounds give. On a placed top the pins
+# arrive with the ports.
+lassign [dict get $offset_bounds $corner] low high
+set rank_centre [expr {(40 - $high + 160 - $low) / 2.0}]
 foreach lane $lanes {
   set clock lane_clk[string index $lane end]
   set rank [latencies core_clk $lane 1]
@@ -195,10 +203,12 @@ foreach lane $lanes {
     verdict rank_offset_$lane 0 "[llength $rank] rank flops, [llength $registers] $clock registers"
     continue
   }
-  set offset [expr {[mean $rank] - [mean $registers]}]
-  verdict rank_offset_$lane [expr {abs($offset - $rank_offset) <= $rank_window}] \
-    [format "%.1f ps, rank %.1f ps over %d flops, %s %.1f ps over %d registers (%d +/- %d)" \
-      $offset [mean $rank] [llength $rank] $clock [mean $registers] [llength $registers] $rank_offset $rank_window]
+  set trunk [expr {[dict exists $trunks $lane] ? [dict get $trunks $lane] : 0.0}]
+  set port  [expr {[dict exists $ports $lane] ? [dict get $ports $lane] : 0.0}]
+  set offset [expr {[mean $rank] - $trunk - ([mean $registers] - $port)}]
+  verdict rank_offset_$lane [expr {abs($offset - $rank_centre) <= $rank_window}] \
+    [format "%.1f ps from the pins, rank %.1f ps over %d flops, %s %.1f ps over %d registers (%.1f +/- %d)" \
+      $offset [mean $rank] [llength $rank] $clock [mean $registers] [llength $registers] $rank_centre $rank_window]
 }
 
 # ----------------------------------------------------------------------------
