@@ -10,7 +10,8 @@ $(BUILD)/spg_top/stamps/cts.sha: FORCE
 	                 flow/spg_top/trunk.tcl flow/spg_top/cts_repair.tcl flow/spg_top/shift_hold.tcl \
 	                 flow/spg_top/grt_setup.tcl)
 $(BUILD)/spg_top/stamps/eco.sha: FORCE
-	$(call stamp,$@,flow/spg_top/eco.tcl flow/spg_top/eco_route.tcl flow/spg_top/legalize.tcl)
+	$(call stamp,$@,flow/spg_top/eco.tcl flow/spg_top/eco_route.tcl flow/spg_top/legalize.tcl \
+	                 flow/spg_top/grt_setup.tcl constraints/spg_top_flow.sdc constraints/spg_top_func.sdc constraints/spg_top_shift.sdc)
 $(BUILD)/spg_top/stamps/route.sha: FORCE
 	$(call stamp,$@,flow/spg_top/route.cfg.mk flow/spg_top/grt_setup.tcl flow/spg_top/grt_final.tcl flow/spg_top/grt_trunk.tcl flow/spg_top/legalize.tcl)
 $(BUILD)/spg_top/stamps/drt.sha: FORCE
@@ -54,15 +55,15 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done $(BUILD)/spg_top/stamps/d
 
 # Design rules, setup and hold are repaired on the routed database with
 # extracted parasitics, in function mode and then in shift mode, each in a
-# session of its own with its own SDC. The route session then routes every
-# net again from the guides and writes 5_4_eco.odb, which finishing does not
-# read yet. On R29 the repair took setup to +20 ps and the slew pins to 8 on
-# the estimate, but its detailed route stood at 139 violations after 24
-# passes (R32: 101 after 14) when it was stopped, nearly all in the north
-# rows at the west edge of column block 3.
+# session of its own with its own SDC, after an extraction session. The route
+# session routes the changed nets and their neighbours' nets again, keeps
+# every other wire, writes 5_4_eco.odb and then reports the timing on its own
+# extraction. Finishing does not read 5_4_eco.odb yet: R41's route session
+# had not converged when it was last run (runs/r41_route_eco.rst).
 ECO_ROUTE := DETAILED_ROUTE_END_ITERATION=40
 
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
+	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=extract RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=func RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=shift RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 $(ECO_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route

@@ -8,9 +8,10 @@ set results $::env(RESULTS_DIR)
 set ::mode  $::env(ECO_MODE)
 set mode    $::mode
 
-# The function session reads the routed database and leaves it as it is, so
-# that the stage can run again; the shift session goes on from its output
-read_db [expr {$mode eq "func" ? "$results/5_3_fillcell.odb" : "$results/5_4_eco_func.odb"}]
+# The extraction and function sessions read the routed database and leave
+# it as it is, so that the stage can run again; the shift session goes on
+# from the function session's output
+read_db [expr {$mode eq "shift" ? "$results/5_4_eco_func.odb" : "$results/5_3_fillcell.odb"}]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
@@ -35,14 +36,20 @@ proc summary {label} {
 # the routed R20 top read +9.8 ps of setup and no slew pin over its limit,
 # against -476.5 ps and 554 pins at sign-off. The cut layers take the
 # platform's via resistance, since the extraction rules carry none.
+# Extraction rewrites the wires in a form that the detailed router no
+# longer reads as routed: on R40's routed top it then found 391,532
+# violations at 20% of its first pass, against 96 without extraction. The
+# extraction therefore runs in a session of its own, which writes only the
+# SPEF.
 set ::spef $results/5_4_eco_extracted.spef
 set spef   $::spef
-if {$mode eq "func"} {
+if {$mode eq "extract"} {
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  exit
 }
 
 # Each net that the repair makes or changes takes the placement estimate,
@@ -52,6 +59,9 @@ if {$mode eq "func"} {
 # pins changed keeps its name, so the whole SPEF read back over the
 # estimate gave such nets their old wires: on R28 repair then met the same
 # slew misses in each round and buffered them again.
+proc vt_twins {first second} {
+  expr {[regsub {_ASAP7_75t_(R|L|SL)$} $first {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} $second {}]}
+}
 proc kept_nets {} {
   set kept [dict create]
   set moved [dict create]
@@ -59,7 +69,7 @@ proc kept_nets {} {
     set name [$inst getName]
     if {[dict exists $::routed $name]} {
       lassign [dict get $::routed $name] master location orient
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+      if {[vt_twins $master [[$inst getMaster] getName]] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
     }
     dict set moved $name 1
   }
@@ -180,6 +190,143 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
+# Skew of the top's core_clk registers
+# ----------------------------------------------------------------------------
+# The trunk and tree pass the falling edge up to 48 ps later than the rising
+# one at SS, so the falling-edge registers arrive last, and R40's skew was 89.0 ps
+# against the 80 ps target. Each leaf buffer whose earliest register lies
+# more than 72 ps before the latest one takes a slower Vt, L and then R if
+# needed. A Vt twin has the same pins, so its wires and parasitics stay.
+# An SRAM's clock buffer hangs on the register tree and moves with it.
+proc core_clk_sinks {} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set odb_master [[ord::get_db] findMaster $master]
+    if {[string match ICG* $master] || ($odb_master ne "NULL" && [$odb_master isBlock])} continue
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    dict set sinks [get_full_name $pin] [regexp {^(SDFL|DFFL)} $master]
+  }
+  return $sinks
+}
+proc sink_arrival {pin falling} {
+  set arrival [get_property [get_pins $pin] arrival_max_[expr {$falling ? "fall" : "rise"}]]
+  expr {$falling ? $arrival - [get_property [get_clocks core_clk] period] / 2.0 : $arrival}
+}
+proc skew_figure {sinks} {
+  set arrivals [lmap {pin falling} $sinks { sink_arrival $pin $falling }]
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  format "%.1f ps (%.1f to %.1f ps over %d registers)" [expr {$high - $low}] $low $high [llength $arrivals]
+}
+
+if {$mode eq "func"} {
+  set skew_target 72.0
+  set sinks  [core_clk_sinks]
+  set latest [tcl::mathfunc::max {*}[lmap {pin falling} $sinks { sink_arrival $pin $falling }]]
+  puts "eco func: core_clk skew [skew_figure $sinks]"
+
+  # Leaf buffers that drive registers, dummy loads and SRAM clock buffers only
+  set leaves [dict create]
+  dict for {pin falling} $sinks {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] == 1} { dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin $falling }
+  }
+  set swapped 0
+  dict for {leaf leaf_sinks} $leaves {
+    set cell [get_cells $leaf]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set others 0
+    foreach load $loads {
+      set name [get_full_name $load]
+      if {![dict exists $leaf_sinks $name] && ![string match clkload* $name] && ![string match sram_clock_* $name]} { incr others }
+    }
+    if {$others} continue
+    set inst [$block findInst $leaf]
+    if {![regexp {^(.*_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> base]} continue
+    foreach vt {L R} {
+      set earliest [tcl::mathfunc::min {*}[lmap {pin falling} $leaf_sinks { sink_arrival $pin $falling }]]
+      if {$latest - $earliest <= $skew_target} break
+      $inst swapMaster [[ord::get_db] findMaster $base$vt]
+      incr swapped
+    }
+  }
+  puts "eco func: $swapped Vt swaps on leaf buffers, core_clk skew [skew_figure $sinks]"
+}
+
+# ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+# Scan stitching adds each chain's output gate after the port buffers, so 26
+# scan_out ports were driven by their gate on R40. Every output port that
+# no buffer drives gets one beside its pin.
+if {$mode eq "func"} {
+  set port_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    if {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+
+    set buffer [odb::dbInst_create $block $port_cell port_buffer_$buffered]
+    set inner  [odb::dbNet_create $block port_buffer_$buffered]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  puts "eco func: $buffered output ports buffered"
+  annotate
+}
+
+# ----------------------------------------------------------------------------
+# Lane clock delay
+# ----------------------------------------------------------------------------
+# The trunk passes the falling edge about 35 ps late to the lanes' pins at
+# SS, which the lanes' falling-edge rank takes off the crossing's setup at
+# the 40 ps end of the window. R40 missed that end flat in the lanes whose
+# T - d was 265 to 281 ps at SS. Each lane whose T - d lies above 255 ps
+# gets delay buffers in front of its lane_clk branch buffer, one for each
+# 22 ps, which keeps T - d well above its lower bound of 135 ps.
+if {$mode eq "func"} {
+  # A clock port's own arrival is its source latency, read at the port's loads
+  proc port_arrival {name} {
+    set arrivals {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    tcl::mathfunc::min {*}$arrivals
+  }
+  set delay_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
+  set delayed 0
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set trunk [expr {[get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] - [port_arrival core_clk]}]
+    set port  [expr {[get_property [get_pins u_lane$lane/lane_clk] arrival_max_rise] - [port_arrival lane_clk$lane]}]
+    set count [expr {max(0, int(ceil(($trunk - $port - 255.0) / 22.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins lane_clk${lane}_branch/A] \
+        -buffer_name lane_clk${lane}_delay_$index -net_name lane_clk${lane}_delay_$index
+      incr delayed
+    }
+    puts [format "eco func: lane %d T %.1f ps, d %.1f ps, %d delay buffers" $lane $trunk $port $count]
+  }
+  foreach net [$block getNets] {
+    if {[string match lane_clk*_delay_* [$net getName]]} { $net setSigType CLOCK }
+  }
+  annotate
+}
+
+# ----------------------------------------------------------------------------
 # Legalization of new and resized cells only
 # ----------------------------------------------------------------------------
 # R21's ECO legalized every cell, moved cells by 45,253 um in all, and its
@@ -192,7 +339,7 @@ proc legalize_changed {} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::routed $name] && [lindex [dict get $::routed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::routed $name] && [vt_twins [lindex [dict get $::routed $name] 0] [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
         lappend held $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED

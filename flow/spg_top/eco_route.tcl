@@ -16,7 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 # A net has changed when one of its cells is new, resized or moved, or when
 # its pins differ from the routed database's (a removed buffer or swapped
-# inputs)
+# inputs). A Vt twin has the same pins, so a Vt swap keeps the wires.
 set ::routed [dict create]
 set ::routed_pins [dict create]
 source $results/5_4_eco_routed_cells.tcl
@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $::routed $name]} {
     lassign [dict get $::routed $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    set twin [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $master {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]}]
+    if {$twin && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -53,40 +54,137 @@ foreach net [$block getNets] {
 }
 puts "eco route: [dict size $changed] nets changed by the repair"
 
+# A cell beside a new or moved one can lose the access points that its
+# routed pins used, so its signal nets are routed again as well
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::routed $name]} {
+    lassign [dict get $::routed $name] master location
+    if {$location eq [$inst getLocation]} continue
+  }
+  lappend moved [$inst getBBox]
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set before [dict size $changed]
+foreach box $moved {
+  if {![dict exists $rows [$box yMin]]} continue
+  set x1 [expr {[$box xMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right inst
+    if {$right < $x1 || $left > $x2} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "eco route: [expr {[dict size $changed] - $before}] more nets beside new or moved cells"
+
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Kept in place, the other nets' wires met the new cells' pins: R20's ECO
-# reached 383,923 violations at 30% of the router's first pass, and R27's
-# 500,680. Every signal wire is removed, and the router starts again from
-# the guides, as the route stage did.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+# Only the changed nets lose their wires. Incremental global route gives
+# them new guides against the stored guides of every other net, and the
+# detailed router keeps the other wires. Reconnecting one pin marks a net for
+# the incremental route, since its changes were made in earlier sessions.
+# Every signal net routed again from the guides (R29, R32) stood at 101 to
+# 139 violations when stopped.
+source [file join [file dirname [info script]] grt_setup.tcl]
+global_route -start_incremental -allow_congestion
+dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
+global_route -end_incremental -allow_congestion
 
-# Global route runs again on every net. Its incremental mode does nothing
-# in a session that has not routed globally: R29's first route session
-# routed in detail only the nets with guides, to 0 violations, and left the
-# repair's new nets unrouted. The trunk nets keep their guides.
-source [file join [file dirname [info script]] grt_final.tcl]
-set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -verbose"}]
-global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-spg_restore_trunk_guides
-
+# The detailed router routes every net that has guides, and the unchanged
+# nets keep theirs from the route stage. Routed again over their own wires,
+# they gave 369,739 violations at 20% of the first pass, so only the nets to
+# be routed keep their guides.
+proc keep_guides {nets} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+      incr removed
+    }
+  }
+  puts "eco route: guides kept on [dict size $nets] nets, $removed removed"
+}
+keep_guides $changed
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var drt_args OR_SEED -or_seed 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$drt_args
+# The router can stop on a pin that has lost its access points beside a
+# new cell (DRT-1231 at the third pass of R41's first attempt, on
+# u_ssc.rise_limit[5] SE, a net the repair had not changed). That pin's net
+# then loses its wire too, is routed globally again, and the detailed route
+# starts over, up to five times.
+proc reroute_net {net} {
+  global_route -start_incremental -allow_congestion
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  global_route -end_incremental -allow_congestion
+}
+proc missing_access {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set name ""
+  if {[file exists $log]} {
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name
+    }
+    close $handle
+  }
+  return $name
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$drt_args} message]} break
+  flush stdout
+  after 2000
+  set name [missing_access]
+  if {$attempt == 5 || $name eq ""} { error $message }
+  set pin [$block findITerm [string map {\\ ""} $name]]
+  if {$pin eq "NULL"} { error "eco route: $message, and no pin $name" }
+  set net [$pin getNet]
+  puts "eco route: $name has no access point, net [$net getName] routed again"
+  reroute_net $net
+  dict set changed [$net getName] $net
+  keep_guides $changed
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed -verbose]} {
   write_db $results/5_4_eco_unrouted.odb
   error "eco route: nets left unrouted, database in 5_4_eco_unrouted.odb"
 }
+
+# Written before extraction, which the detailed router cannot read back
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $results/5_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Routed timing
@@ -124,81 +222,3 @@ read_sdc $::env(TOP_SDC_FILE)
 cd $flow_dir
 set_propagated_clock [all_clocks]
 summary "routed"
-
-# ----------------------------------------------------------------------------
-# Hold mend
-# ----------------------------------------------------------------------------
-# Hold repair in the repair sessions goes on with the placement estimate
-# after its first change: on R29 it took 384 misses to +12 ps with four
-# buffers, and the extracted view still showed them. The hold misses left
-# on the routed database get HB4 delay cells in front of the register input,
-# as many as the miss needs at about 25 ps each at FF and as the pin's setup
-# slack allows at about 90 ps each at SS. Their nets are routed in this
-# session, which keeps every other wire.
-set mend_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
-set mended 0
-for {set round 1} {$round <= 2} {incr round} {
-  set misses {}
-  foreach pin [all_registers -data_pins] {
-    set hold  [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $hold] || $hold >= 5.0} continue
-    set count [expr {min(4, int(ceil((5.0 - $hold) / 25.0)))}]
-    if {[string is double -strict $setup]} {
-      set count [expr {min($count, int(($setup - 20.0) / 90.0))}]
-    }
-    if {$count > 0} { lappend misses [get_full_name $pin] $count }
-  }
-  puts "eco route: hold mend round $round, [expr {[llength $misses] / 2}] register inputs"
-  if {![llength $misses]} break
-
-  global_route -start_incremental -allow_congestion
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-  set rewire [dict create]
-  foreach {name count} $misses {
-    set pin [get_pins $name]
-    dict set rewire [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $mend_cell -load_pins $pin \
-        -buffer_name hold_mend_$mended -net_name hold_mend_$mended
-      dict set rewire hold_mend_$mended 1
-      incr mended
-    }
-  }
-
-  # Only the delay cells move in legalization
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend held $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-
-  foreach name [dict keys $rewire] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco route: no net $name to route again" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route {*}$drt_args
-  routed_parasitics
-  summary "hold mend round $round"
-}
-puts "eco route: $mended hold mend cells"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $results/5_4_eco.odb
