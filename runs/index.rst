@@ -61,6 +61,7 @@ R38    spg_top   detailed   5bfe0c4, R32       -36.0     -2,374.8    -       0  
 R39    spg_top   GDS        3cc4207, R32       -75.1     -5,794      -25.3   0         0      5,086
 R40    spg_lane  GDS        71b2374, clean     +26.5     0           +6.3    0         0      5,889
 R40    spg_top   GDS        71b2374, clean     -110.5    -24,083     -19.1   0         0      5,091
+R41    spg_top   detailed   8e4fd9d, R40       -18.2     -862.1      -2.6    -         320    -
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 R24 and R25 are tree steps of the revised clock plan on R23's placement,
@@ -101,7 +102,12 @@ The lane's figures are its sign-off run's (setup at the worst corner and
 mode, hold at the worst). The top's are its sign-off run's timing reports,
 read before the run had ended (function setup at SS with the sum of its
 misses, and the worst hold of both modes), and its area the routed top's
-cell area.
+cell area; the top's sign-off run was run again on the same build and gave
+the same timing. R41 is the route ECO on a copy of R40's build
+(``r41_route_eco.rst``); its timing is the repair sessions' estimate on
+extracted parasitics with the flow's SDCs (function setup at SS, TNS of all
+groups, and the worst hold), and its DRC count the router's count after its
+second pass, before it stopped on a pin without access point.
 R23 is one make signoff call in a fresh clean clone at 0e84a8d, which rebuilt
 both levels to GDS and ran every sign-off step in 202 minutes. Its top is
 R22's layout again, with the same figures. Hold is not judged before the clock tree. R14 to R16 stopped in or after

@@ -28,7 +28,10 @@ Version 1.0 is cut from run R28, one `make signoff` in a clean clone at
 lane RTL changes (section RTL freeze), with `scan_en` timed in shift into
 every scan-enable pin and with the top's column-keeping placement of R39.
 **`spg_lane` is signed off** on R40 (SIGNOFF PASS, 26 checks).
-**`spg_top` is not signed off**: its sign-off run had not ended when the session closed, and the reports that it had written miss function setup at SS and shift hold at TT and FF. Its open items are listed in
+**`spg_top` is not signed off**: its sign-off run, run again on the same
+build, gives SIGNOFF OPEN with 26 checks passed and slack and electrical
+open (function setup at SS, shift hold at TT and FF, slew pins and 26
+unbuffered `scan_out` ports). Its open items are listed in
 `signoff/pending` with their figures and causes, and the design as a whole
 is therefore not signed off.
 
@@ -46,16 +49,22 @@ is therefore not signed off.
   and FF. Function hold is met at every corner. In shift, `scan_en` meets
   setup into every SE pin at every corner (+188.4 ps at SS), and hold misses
   by up to 19.1 ps at FF on 12 endpoints, six of them SE pins. The flat
-  crossing misses 4 of 64 items at SS, all at the 40 ps end of the window.
-  Hold cells are 1.64% of cell area, SLVT 12.32%, and the routed rows are
-  60.7% used.
+  crossing misses 4 of 64 items at SS, all at the 40 ps end of the window,
+  and none at TT or FF. Hold cells are 1.64% of cell area, SLVT 12.32%, and
+  the routed rows are 60.7% used. All 186 chains of the flat netlist shift,
+  and the top netlist passes the four-state reset simulation.
 
 The flow changes since version 1.0, each judged on R28's or R32's layout,
 are recorded in `runs/r29_route_eco.rst` (R29 to R32) and
 `runs/r33_column_keep.rst` (R33 to R39). The route ECO stage (`make
 top-eco`, `flow/spg_top/eco.tcl` and `eco_route.tcl`) is kept outside the
-GDS chain and CI; it last ran at 75ec638 on R28's layout (R29), where its
-detailed route did not converge.
+GDS chain and CI. It last ran at 8e4fd9d on a copy of R40's build (R41,
+`runs/r41_route_eco.rst`): its repair sessions reached -18.2 ps of setup
+and -2.6 ps of hold at the estimate, but its detailed route did not
+converge in the session. R41 also found why the top's skew and the flat
+crossing miss: every trunk and tree buffer passes the falling edge about
+3 ps later than the rising one at SS, 35 ps at the lanes' pins and up to
+48 ps at the top's leaves.
 
 - The hand-off views of both levels are built by `make handoff` from R28's
   databases (22 files), and `make handoff-check` passes on them: the top's
@@ -100,8 +109,8 @@ change needs a reason from a report, a review or a failing test.
 
 The figures below come from the runs named beside them. R40 is one make
 signoff in a clean clone (`runs/r40_release.rst`); its top figures come
-from the sign-off run's reports and the own scripts, as section 5 of that
-record says. R28 is the release run of version 1.0
+from the top's sign-off run, run again on the same build, and the own
+scripts. R28 is the release run of version 1.0
 (`runs/r28_release.rst`). Earlier runs are named where R40 did not measure
 an item.
 
@@ -119,19 +128,19 @@ an item.
 | Hold, top, SS/TT/FF | no violation | function +31.0 / +16.4 / +6.5 ps; shift +0.4 / -8.5 / -19.1 ps (12 endpoints at FF: `core_rst_n`, `scan_en` into 6 SE pins up to -15.9 ps, `scan_in` into 4 SI pins); R39 function -25.3 ps at FF | R40, sign-off timing of the top |
 | `scan_en` in shift | 4,000 ps budget, into every SE pin | setup met: lane +545.8 ps at SS into the falling-edge rank; top +188.4 / +333.8 / +412.5 ps at SS / TT / FF into a falling-edge controller flop; hold as in the row above | R40, sign-off timing of both levels |
 | DAC output budget at the top | 355 ps, 40 ps hold | met at all 1,536 outputs: setup +230.9 ps at SS, hold +11.2 ps at FF; no DAC output path in shift | R28, sign-off timing tables |
-| Electrical limits, top | Liberty and SDC limits | 193 / 57 / 69 pins over the 320 ps slew limit at SS / TT / FF in both modes (worst 0.528 ns at `_44522_/A`), no capacitance pin; R39 152 / 30 / 53 slew pins and 26 `scan_out` ports without a port buffer | R40, sign-off's slew and capacitance reports; R39, sign-off electrical |
+| Electrical limits, top | Liberty and SDC limits | 193 / 57 / 69 pins over the 320 ps slew limit at SS / TT / FF in both modes (worst 0.528 ns at `_44522_/A`), no capacitance pin, 26 `scan_out` ports without a port buffer; R39 152 / 30 / 53 slew pins | R40, sign-off electrical |
 | Lane utilization | 52% at floorplan | 52.1% at floorplan, 53.9% routed | CI at 838484d; R40, `scripts/utilization.tcl` |
 | Top utilization | 53% at floorplan | 52.1% of 8,391 um2 of rows at floorplan; 60.7% routed | CI at 838484d; R40, `scripts/utilization.tcl` |
 | Outline and die area | 5:1; lane at most 11,250 um2, top at most 120,500 um2 | 4.89:1 (766.368 x 156.600 um); lane 11,176 um2, top 120,013 um2 | R40, floorplan and lane sign-off size |
 | SLVT share | at most 25% | lane 11.36%, top 12.32%, routed | R40, `scripts/vt_share.tcl` |
 | Hold buffers and delay cells | under 8% of cell area | lane 0.92%, top 1.64% | R40, `scripts/hold_share.tcl` |
-| Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+50.3 ps at the early end at SS); flat on the routed top: 4 of 64 items missed at SS (lanes 2, 3, 6 and 7, -3.5 to -17.8 ps at the 40 ps end), none at TT, FF not read (R39: 1 of 64 at SS, none at TT or FF) | R40, `scripts/crossing_slack.tcl`; R40, `scripts/flat_timing.tcl` |
+| Crossing slack at both window ends | met at SS, TT, FF | lane alone over its pins' window: every item met (+50.3 ps at the early end at SS); flat on the routed top: 4 of 64 items missed at SS (lanes 2, 3, 6 and 7, -3.5 to -17.8 ps at the 40 ps end), none at TT or FF (R39: 1 of 64 at SS, none at TT or FF) | R40, `scripts/crossing_slack.tcl`; R40, `scripts/flat_timing.tcl` |
 | Lane clock trees | insertion 350 ps, skew 80 ps | lane_clk 256.9 ps, skew 63.0 ps at SS from the lane pin; flat 276.0 to 277.6 ps from the top's ports | R40, `scripts/clock_tree.tcl`, `scripts/flat_clock.tcl` |
-| Rank offset (rank after lane registers, lane pins) | centre of the corner's window +/- 60 ps | -102.0 SS (centre -105), -78.7 TT (-58), -66.7 FF (-24) | R40, `scripts/clock_tree.tcl` |
-| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy, 80 ps within the top | top alone at SS: core_clk insertion 531.7 ps, skew 89.0 ps over the top's registers (73.1 and 74.4 ps at TT and FF); flat at SS: insertion 531.7 ps, skew 118.7 ps over the hierarchy, trunk 283.4 to 326.6 ps, T - d in bound in 6 of 8 lanes (lanes 6 and 7 at 281.0 and 276.2 ps against 275); at TT skew 101.7 ps and T - d over the bound in 6 lanes; R39 at SS 581.1 ps, 162.9 ps, 126.5 ps over the top's registers | R40, `scripts/clock_tree.tcl`; R40, `scripts/flat_clock.tcl` |
+| Rank offset (rank after lane registers, lane pins) | centre of the corner's window +/- 60 ps | lane alone -102.0 SS (centre -105), -78.7 TT (-58), -66.7 FF (-24); flat at SS -40.8 to -45.6 ps, outside the window in 7 lanes, because the trunk delivers the falling edge about 35 ps late | R40, `scripts/clock_tree.tcl`; R40, `scripts/flat_clock.tcl` as restated after R40 |
+| Top clock tree | 595 ps core_clk, 100 ps skew across the hierarchy, 80 ps within the top | top alone at SS: core_clk insertion 531.7 ps, skew 89.0 ps over the top's registers (73.1 and 74.4 ps at TT and FF); flat at SS: insertion 531.7 ps, skew 118.7 ps over the hierarchy, trunk 283.4 to 326.6 ps, T - d in bound in 6 of 8 lanes (lanes 6 and 7 at 281.0 and 276.2 ps against 275); at TT skew 101.7 ps and T - d over the bound in 6 lanes; at FF insertion 374.8 ps, skew 98.5 ps, T - d over the bound in 7 lanes; R39 at SS 581.1 ps, 162.9 ps, 126.5 ps over the top's registers | R40, `scripts/clock_tree.tcl`; R40, `scripts/flat_clock.tcl` |
 | Static IR drop | 1% lane, 1% top | lane 0.39% at 16.69 mW; top 0.59% VDD, 0.88% VSS (R39: 0.69%, 0.60%) | R40, sign-off ir |
-| Four-state reset simulation | no control output unknown after reset | RTL and lane netlist pass (0 faults); top netlist R28 (0 faults) | R40, `scripts/reset_xcheck.sh` |
-| Scan chains | at most 350 flops | lane 20 chains, longest 281, all shifted; top: all 51,361 scan flops traced on 186 chains (R40, shift simulation not ended), R28 186 chains shifted | R40, `scripts/scan_shift.sh` |
+| Four-state reset simulation | no control output unknown after reset | RTL, lane netlist and top netlist pass (0 faults) | R40, `scripts/reset_xcheck.sh` |
+| Scan chains | at most 350 flops | lane 20 chains, longest 281, all shifted; top: 186 chains, all 51,361 scan flops of the flat netlist shifted | R40, `scripts/scan_shift.sh` |
 
 ## Tools
 
