@@ -105,8 +105,9 @@ endpoints before the repair), which sign-off times in shift against
 
 The route session with the changed nets only (1,142) stood at 4,975
 violations after its first pass and 320 after its second, and stopped on
-DRT-1231 in its third. With the neighbours' nets (3,762 nets) it was still
-in its first pass when the session closed.
+DRT-1231 in its third. With the neighbours' nets (3,762 nets) its first
+pass ended at 19,987 violations, and it had not converged when the session
+closed.
 
 An inverting trunk (an inverter at each half buffer and at each pin and tap
 buffer, so that the stages between carry the other edge) was tried at the
