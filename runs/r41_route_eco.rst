@@ -105,9 +105,15 @@ endpoints before the repair), which sign-off times in shift against
 
 The route session with the changed nets only (1,142) stood at 4,975
 violations after its first pass and 320 after its second, and stopped on
-DRT-1231 in its third. With the neighbours' nets (3,762 nets) its first
-pass ended at 19,987 violations, and it had not converged when the session
-closed.
+DRT-1231 in its third. With the neighbours' nets (3,762 nets) its passes
+ended at 19,987, 1,007 and 115 violations, and from then on at 114 or 115,
+through the fifteenth pass. The report of the tenth pass holds 111 metal
+spacing violations on M1 and M2, three end-of-line keep-outs and one
+short, nearly all between clock nets that the repair had not changed (the
+lane_clk roots of lanes 0 and 2, the apb_clk delay chain, a tap net of
+column 1, an SRAM clock) and the supply rails. Those nets kept their wires
+and no guides, so the router could not route them again. The session was
+stopped there.
 
 An inverting trunk (an inverter at each half buffer and at each pin and tap
 buffer, so that the stages between carry the other edge) was tried at the
@@ -121,7 +127,7 @@ stopped at the tree step and is not in the tree.
 5. Not run
 ==========
 
-- The route session did not finish, so the ECO's database was not
+- The route session did not converge, so the ECO's database was not
   finished, signed off or measured, and the stage stays outside the GDS
   chain. Attempt two at scan_en's shift hold therefore has no routed figure.
 - The remaining hold misses after the route were to get delay cells in a
