@@ -106,8 +106,8 @@ endpoints before the repair), which sign-off times in shift against
 The route session with the changed nets only (1,142) stood at 4,975
 violations after its first pass and 320 after its second, and stopped on
 DRT-1231 in its third. With the neighbours' nets (3,762 nets) its passes
-ended at 19,987, 1,007 and 115 violations, and from then on at 114 or 115,
-through the fifteenth pass. The report of the tenth pass holds 111 metal
+ended at 19,987, 1,007, 551, 137 and 115 violations, and from then on at
+114 or 115, through the thirteenth pass. The report of the tenth pass holds 111 metal
 spacing violations on M1 and M2, three end-of-line keep-outs and one
 short, nearly all between clock nets that the repair had not changed (the
 lane_clk roots of lanes 0 and 2, the apb_clk delay chain, a tap net of
