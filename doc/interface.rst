@@ -185,7 +185,8 @@ later APB access.
 ------------
 
 Memory writes need ``apb_pstrb`` = 0xF. A partial write to either memory ends
-with PSLVERR and leaves the word unchanged.
+with PSLVERR and writes nothing, neither the word nor the lane's holding
+register.
 
 The jitter table word k holds point 2k in bits 15:0 and point 2k+1 in bits
 31:16. It can be written and read only while the sequencer is idle, because
