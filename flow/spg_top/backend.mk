@@ -58,8 +58,9 @@ $(BUILD)/spg_top/route.done: $(BUILD)/spg_top/grt.done $(BUILD)/spg_top/stamps/d
 # session of its own with its own SDC, after an extraction session. The route
 # session routes the changed nets and their neighbours' nets again, keeps
 # every other wire, writes 5_4_eco.odb and then reports the timing on its own
-# extraction. Finishing does not read 5_4_eco.odb yet: R41's route session
-# had not converged when it was last run (runs/r41_route_eco.rst).
+# extraction. Finishing reads the repaired database in place of the route
+# stage's 5_route.odb; the repair sessions read 5_3_fillcell.odb, so the
+# stage can run again.
 ECO_ROUTE := DETAILED_ROUTE_END_ITERATION=40
 
 $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/eco.sha
@@ -67,10 +68,11 @@ $(BUILD)/spg_top/eco.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_top/stamps/e
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=func RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 run ECO_MODE=shift RUN_SCRIPT=$(ROOT)/flow/spg_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(call orfs,spg_top) $(TOP_BACK) NUM_CORES=12 $(ECO_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/spg_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
 # The lane's GDS is merged into the top's
-$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/route.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
+$(BUILD)/spg_top/final.done: $(BUILD)/spg_top/eco.done $(BUILD)/spg_lane/final.done $(BUILD)/spg_top/stamps/final.sha
 	$(call orfs,spg_top) $(TOP_BACK) clean_finish
 	$(call orfs,spg_top) $(TOP_BACK) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/spg_top/final_names.tcl do-finish
 	$(call orfs,spg_top) $(TOP_BACK) do-gds

@@ -100,10 +100,33 @@ puts "eco route: [expr {[dict size $changed] - $before}] more nets beside new or
 # Every signal net routed again from the guides (R29, R32) stood at 101 to
 # 139 violations when stopped.
 source [file join [file dirname [info script]] grt_setup.tcl]
+# A net that the repair made has no guides, and the incremental global
+# route does not know it: R42's first route left 406 such nets without
+# guides, so the detailed router did not route them. Each is made again
+# inside the incremental route, under its own name, with its pins moved over.
+proc remake_net {net} {
+  set block [ord::get_db_block]
+  set name  [$net getName]
+  set new   [odb::dbNet_create $block ${name}_eco_remade]
+  $new setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} { $new setNonDefaultRule [$net getNonDefaultRule] }
+  foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $new }
+  foreach bterm [$net getBTerms] { $bterm disconnect; $bterm connect $new }
+  odb::dbNet_destroy $net
+  $new rename $name
+  return $new
+}
 global_route -start_incremental -allow_congestion
-dict for {name net} $changed {
+set remade 0
+foreach name [dict keys $changed] {
+  set net [dict get $changed $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[llength [$net getGuides]] == 0} {
+    dict set changed $name [remake_net $net]
+    incr remade
+    continue
+  }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
     $iterm disconnect
@@ -111,24 +134,20 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -allow_congestion
-
-# The detailed router routes every net that has guides, and the unchanged
-# nets keep theirs from the route stage. Routed again over their own wires,
-# they gave 369,739 violations at 20% of the first pass, so only the nets to
-# be routed keep their guides.
-proc keep_guides {nets} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-      incr removed
-    }
-  }
-  puts "eco route: guides kept on [dict size $nets] nets, $removed removed"
+set unguided {}
+dict for {name net} $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} { lappend unguided $name }
 }
-keep_guides $changed
+puts "eco route: $remade new nets made again for the global route"
+if {[llength $unguided]} {
+  error "eco route: [llength $unguided] changed nets without guides after the global route: [lrange $unguided 0 9]"
+}
 
+# Every other net keeps its wires and its guides from the route stage, so
+# that the router can route again any net that stands in a violation. With
+# guides on the nets to be routed only, R41's session stalled at 114
+# violations, nearly all between unchanged clock nets and the supply rails,
+# which the router then could not move.
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var drt_args OR_SEED -or_seed 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -172,7 +191,6 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco route: $name has no access point, net [$net getName] routed again"
   reroute_net $net
   dict set changed [$net getName] $net
-  keep_guides $changed
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed -verbose]} {
