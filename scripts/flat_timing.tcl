@@ -239,6 +239,23 @@ foreach {check delay} {setup max hold min} {
     [expr {$passed ? "PASS" : "FAIL"}] $endpoint]
 }
 
+# In shift, the worst paths from scan_en are shown apart, since scan_en
+# reaches every scan-enable pin of the top and of the lanes. They are part
+# of the setup and hold items above, so they are no items of their own.
+if {$mode eq "shift"} {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      puts [format "%-6s %-6s %-6s %10s  from scan_en: no path" $mode $corner $check -]
+      continue
+    }
+    set path [lindex $ends 0]
+    puts [format "%-6s %-6s %-6s %10.1f  from scan_en to %s" $mode $corner $check \
+      [get_property $path slack] [get_full_name [$path pin]]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Lane crossings at each end of the window
 # ----------------------------------------------------------------------------
