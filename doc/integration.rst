@@ -591,13 +591,14 @@ Ports                                       Mode   Check  SS        TT        FF
 
 Every output budget is met except shift hold at FF on ``scan_out[185]``,
 which is 11.4 ps short from the DAC output register ``dac_word[1519]``
-(pending row ``spg_top:slack``). In R28 the shift input ``scan_en`` missed
-setup by 290.1 ps at SS into ``u_lane0/scan_en``, on the lane view's arc to
-its falling-edge rank, behind the lane's enable tree. In R40, with the flow
-bounding the enable trees and ``scan_en`` timed into every scan-enable pin,
-shift setup is met at SS, TT and FF (+188.4, +333.8 and +412.5 ps), and
-shift hold misses by up to 15.9 ps at FF on six SE pins at the top
-(``runs/r40_release.rst``).
+(pending row ``spg_top:slack``). On the top of R42, with ``scan_en`` timed
+into every scan-enable pin, shift setup and hold are met at SS, TT and FF:
+``scan_en`` reaches the SE pin of a falling-edge pattern-controller flop
+with +35.4 ps of setup at SS, the tightest of these paths, and the worst
+shift hold of any endpoint is +3.1 ps at FF. Flat, the worst paths from
+``scan_en`` into the SE pins of the top and the lanes keep +35.4, +232.7
+and +339.5 ps of setup and +119.7, +73.3 and +45.4 ps of hold at SS, TT and
+FF (``runs/r42_route_eco.rst``).
 
 Flat timing of R28 (``scripts/flat_timing.tcl``, ``build/final/flat``)
 counts each port budget from the top's own registers, and each DAC budget

@@ -62,6 +62,7 @@ R39    spg_top   GDS        3cc4207, R32       -75.1     -5,794      -25.3   0  
 R40    spg_lane  GDS        71b2374, clean     +26.5     0           +6.3    0         0      5,889
 R40    spg_top   GDS        71b2374, clean     -110.5    -24,083     -19.1   0         0      5,091
 R41    spg_top   detailed   8e4fd9d, R40       -18.2     -862.1      -2.6    -         320    -
+R42    spg_top   GDS        9ac505c, R41       -32.2     -947        +3.1    -         0      5,155
 =====  ========  =========  =================  ========  ==========  ======  ========  =====  ==========
 
 R24 and R25 are tree steps of the revised clock plan on R23's placement,
@@ -107,7 +108,12 @@ the same timing. R41 is the route ECO on a copy of R40's build
 (``r41_route_eco.rst``); its timing is the repair sessions' estimate on
 extracted parasitics with the flow's SDCs (function setup at SS, TNS of all
 groups, and the worst hold), and its DRC count the router's count after its
-second pass, before it stopped on a pin without access point.
+second pass, before it stopped on a pin without access point. R42 is
+R41's repaired top routed again by the route session of 9ac505c, finished
+and signed off in the same copy of R40's build (``r42_route_eco.rst``); its
+timing is the top's sign-off run (function setup at SS with the sum of its
+misses, and the worst hold of both modes), and its area the routed top's
+cell area.
 R23 is one make signoff call in a fresh clean clone at 0e84a8d, which rebuilt
 both levels to GDS and ran every sign-off step in 202 minutes. Its top is
 R22's layout again, with the same figures. Hold is not judged before the clock tree. R14 to R16 stopped in or after
