@@ -207,6 +207,54 @@ if {$mode eq "shift"} {
     incr held
   }
   puts "$flat_script: scan_mode held at the gates of $held DAC pins"
+
+  # Every other load of scan_mode in the top (the reset synchronizers'
+  # second stages, the pattern controllers) takes the value that the shift
+  # SDC gives the port, as at sign-off. Left free, the path from scan_mode
+  # into the synchronizers' second stage missed hold flat on R42 (-24.7 ps
+  # at FF), a path that no mode has, since scan_mode is steady in shift.
+  # The lanes' scan_mode pins stay free.
+  set top_loads 0
+  set shown 0
+  # A port's net carries the port's name
+  set net [get_nets -quiet scan_mode]
+  if {![llength $net]} { give_up "no net of the scan_mode port" }
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      # The port itself has no cell, and a lane's pin leads into the lane
+      if {[string first / [get_full_name $pin]] < 0 || [get_property $pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $pin]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1 && [regexp {^(BUF|HB[1-4]|INV)} [get_property $cell ref_name]]} {
+        set flip [string match INV* [get_property $cell ref_name]]
+        lappend queue [list [get_nets -of_objects $outputs] [expr {$inverted ^ $flip}]]
+        continue
+      }
+      set_case_analysis [expr {$inverted ? 0 : 1}] $pin
+      if {[regexp {reset_sync|pattern_ctrl} [get_full_name $cell]] && [incr shown] <= 12} {
+        puts "$flat_script: scan_mode held at [get_full_name $pin] = [expr {$inverted ? 0 : 1}]"
+      }
+      incr top_loads
+    }
+  }
+  if {!$top_loads} { give_up "no load of scan_mode found in the top" }
+  puts "$flat_script: scan_mode held at $top_loads of the top's own loads"
+
+  # The held loads must leave every scan flop on scan_clk
+  set unclocked 0
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  foreach pin [get_pins -of_objects $flops -filter "name == CLK"] {
+    set edge [expr {[string match SDFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+    set arrival [get_property $pin arrival_max_$edge]
+    if {"scan_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}] ||
+        ![string is double -strict $arrival] || $arrival < -1e20} { incr unclocked }
+  }
+  if {$unclocked} { give_up "$unclocked of [llength $flops] scan flops lose scan_clk once scan_mode is held" }
+  puts "$flat_script: scan_clk still reaches all [llength $flops] scan flops"
 }
 
 if {$stage eq "routed"} {
