@@ -607,11 +607,12 @@ SS only at ``g_memory[7].u_pattern_ctrl.pending_word[0]``, by 4.3 ps, which
 is also the total, so every DAC output meets hold at SS. At TT and FF the
 worst flat hold is the same endpoint (-54.4 and -86.1 ps), and the logs
 give no separate figure for the DAC outputs. Flat shift timing runs at every
-corner, with ``scan_mode`` held at the gates of the 1,536 DAC pins. Its
-setup is met (+650.2, +747.8 and +809.1 ps at SS, TT and FF). Its hold
-misses by 12.1 ps at SS, from the ``scan_mode`` port into
-``u_core_reset_sync.rst_n``, and at TT and FF on the path into
-``pending_word[0]`` (pending row ``flat_shift``).
+corner, with ``scan_mode`` held at every load in the top, the 1,536 DAC
+gates and the reset synchronizers' second stages included, and left free in
+the lanes. On R42 its setup and hold are met at SS, TT and FF (hold +30.6,
++18.5 and +3.1 ps); with ``scan_mode`` held only at the DAC gates, it had
+timed a path from the ``scan_mode`` port into ``u_core_reset_sync.rst_n``
+that no mode has (``runs/r42_route_eco.rst``).
 
 8. Resets
 =========

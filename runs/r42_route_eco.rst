@@ -106,17 +106,20 @@ SPEF on the top and each lane.
   (+30.6, +18.5 and +10.7 ps). The crossing table misses no item of 64 at
   SS, TT or FF (R40: 4 missed at SS, at the 40 ps end in lanes 2, 3, 6 and
   7), with one or two lane_clk delay buffers in seven lanes.
-- Shift: setup met (+35.4, +232.7 and +339.5 ps, the same SE pin as
-  sign-off). Hold misses at ``u_core_reset_sync.rst_n`` D by 7.5, 15.1 and
-  24.7 ps at SS, TT and FF, and at FF also at
-  ``u_apb_reset_sync.rst_n`` D by 1.6 ps, both from the reset ports. The
-  paths from ``scan_en`` meet setup and hold at every corner: setup +35.4,
-  +232.7 and +339.5 ps, hold +119.7, +73.3 and +45.4 ps at SS, TT and FF
-  (``scripts/flat_timing.tcl`` at cde80be, run again on R42's top). The
-  flat script counts the input budgets from ``u_apb.held_wdata[9]``, 37.9 ps
-  off the mean of the top's 6,985 registers at TT (no register lies
-  nearer), where sign-off gives the reset path +75.4 ps at TT and +42.3 ps
-  at FF.
+- Shift: the flat script left ``scan_mode`` free in the top, so it timed
+  a path from the ``scan_mode`` port into the reset synchronizers' second
+  stage, whose D takes the reset port in scan mode. No mode has that path,
+  since ``scan_mode`` is steady in shift, and sign-off holds it at 1. Hold
+  then missed at ``u_core_reset_sync.rst_n`` D by 7.5, 15.1 and 24.7 ps at
+  SS, TT and FF (and ``u_apb_reset_sync.rst_n`` by 1.6 ps at FF). The
+  script now holds ``scan_mode`` at every load in the top (1,540, the DAC
+  gates included) and leaves the lanes' pins free as before, and it checks
+  that scan_clk still reaches all 51,361 scan flops (a934ad9). Run again on R42's
+  top, flat shift passes at every corner: setup +35.4, +232.7 and
+  +339.5 ps (the same SE pin as sign-off), hold +30.6, +18.5 and +3.1 ps at
+  SS, TT and FF (at FF ``trig_in[1]`` into ``u_sequencer.trig_now[1]``, as
+  at sign-off). The paths from ``scan_en`` keep setup +35.4, +232.7 and
+  +339.5 ps and hold +119.7, +73.3 and +45.4 ps, in both runs.
 - Clock at SS: T - d within the lane's 135 to 275 ps in all eight lanes
   (232.2 to 244.9 ps; R40 two lanes over), d 45.7 to 89.9 ps with the delay
   buffers; core_clk insertion 532.1 ps, skew over the hierarchy 117.5 ps
@@ -127,6 +130,11 @@ SPEF on the top and each lane.
   hierarchy is 100.3 ps (100). At FF skew is 96.3 ps and the rank items
   pass, but T - d is over the bound of 70 to 177 ps in lanes 0, 1, 6 and 7
   (180.5 to 196.8 ps), since the delay buffers were sized at SS.
+
+The top's scan shift simulation (``scripts/scan_shift.sh``) shifted all 186
+chains of R42's flat netlist (51,361 scan flops), and the four-state reset
+simulation of its netlist (``scripts/reset_xcheck.sh``) passed with 0
+faults.
 
 5. Excerpts
 ===========
@@ -194,8 +202,7 @@ shortened; times in ns):
 
 - The lane was not laid out or signed off again; its R40 sign-off (SIGNOFF
   PASS) stands for R42, whose top reads R40's lane views and GDS.
-- The top's scan shift and four-state reset simulations were not run on
-  R42's netlist. NOT_RUN_MORE
 - No ``make signoff`` in a clean clone: R42 ran in a copy of R40's build,
   and its route ECO stage reads R40's routed top. A clean build now runs
   the stage between the route and the GDS.
+- The hand-off views (``make handoff``) were not built from R42.
