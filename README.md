@@ -58,11 +58,11 @@ off.
   The top's own clock tree passes at every corner (core_clk skew 77.7 ps
   at SS over the top's registers). Flat, the crossing misses no item at SS,
   TT or FF, shift setup and hold are met at every corner, and the flat
-  clock misses its skew and rank-offset items at SS and T - d in four lanes
-  at FF. Hold
-  cells are 1.97% of cell area, SLVT 12.47%, and the routed rows are 61.4%
-  used. All 186 chains of the flat netlist shift, and the top netlist
-  passes the four-state reset simulation.
+  clock misses its skew item at SS and TT (117.5 and 100.3 ps against
+  100), its rank-offset items in seven lanes at SS and T - d in four lanes
+  at FF. Hold cells are 1.97% of cell area, SLVT 12.47%, and the routed
+  rows are 61.4% used. All 186 chains of the flat netlist shift, and the
+  top netlist passes the four-state reset simulation.
 
 The flow changes since version 1.0, each judged on R28's or R32's layout,
 are recorded in `runs/r29_route_eco.rst` (R29 to R32) and
