@@ -114,7 +114,10 @@ SPEF on the top and each lane.
   SS, TT and FF (and ``u_apb_reset_sync.rst_n`` by 1.6 ps at FF). The
   script now holds ``scan_mode`` at every load in the top (1,540, the DAC
   gates included) and leaves the lanes' pins free as before, and it checks
-  that scan_clk still reaches all 51,361 scan flops (a934ad9). Run again on R42's
+  that scan_clk still reaches all 51,361 scan flops (a934ad9). That check
+  failed, as it should, on a scratch copy of the script that also held
+  lane 0's clock gate closed (5,030 of 51,361 scan flops without scan_clk,
+  exit 1). Run again on R42's
   top, flat shift passes at every corner: setup +35.4, +232.7 and
   +339.5 ps (the same SE pin as sign-off), hold +30.6, +18.5 and +3.1 ps at
   SS, TT and FF (at FF ``trig_in[1]`` into ``u_sequencer.trig_now[1]``, as
