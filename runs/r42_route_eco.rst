@@ -36,7 +36,9 @@ Two faults of R41's route session were found and mended (9ac505c).
   451, 32, 4, 4, 0), and its check found the 406 nets unrouted and stopped
   the session. Each such net is now made again inside the incremental
   route under its own name, and the session fails if a changed net has no
-  guide after it.
+  guide after it. That check failed, as it should, on a scratch copy of the
+  session that skips the remaking (406 changed nets without guides, the
+  session stopped).
 
 The second route routed 3,762 nets again (1,142 changed by the repair, 406
 of them made again, and 2,620 beside new or moved cells) and reached 0
